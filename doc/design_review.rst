@@ -1,0 +1,182 @@
+========================
+Dinant-DMP design review
+========================
+
+The architecture was reviewed before any design work, by readers who had only
+the requirements and the architecture. They worked concrete cases through it
+and reported only faults that they could show with a failing case. Each fault
+below was fixed in the architecture, and the specification carries the fix.
+Testbench runs are named by their ``+test`` argument. ``run_channels`` is the
+project's own script that builds and runs the testbench with ``NUM_CHANNELS``
+of 2 and 3.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 34 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The macros register their read address, so a read from a registered
+       pointer took two edges and the path came to 12 edges. A block whose last
+       bits lay in a word that the next payload word completes then waited one
+       cycle or more and missed the 12-cycle limit.
+     - The read addresses come straight from the next-pointer logic. The store
+       is written in bytes, with masked writes to up to two banks a cycle, so
+       every data byte is stored one edge after packing. A read of the row being
+       written takes the register copy of the word being filled. The path is 11
+       edges, with one spare.
+     - ``+test=latency``, ``+test=rowconflict``, ``+test=workload``
+   * - DR-2
+     - high
+     - The rows are not scrambled, so an idle line repeats one block. Its POS
+       bits read as legal flag fields at about 44% of the false even offsets,
+       and a lock declared at a false offset was never lost while the line
+       stayed idle.
+     - While hunting, a block counts only when it has control rows, consistent
+       headers and rebuilt blocks without type or sequence errors. In lock only
+       the flag field is judged, and LOCK_BAD illegal fields in a window of
+       LOCK_WINDOW lose lock.
+     - ``+test=lock``, starting on idles and then frames
+   * - DR-3
+     - high
+     - The fill was counted in words, which arrive at 0.53 to 0.96 per cycle.
+       A fill of F words took F divided by the rate in cycles, so the latency
+       limit of 12 cycles plus the fill failed at any large fill or any rate
+       below one word a cycle.
+     - The fill is programmed in core cycles, and the aligner compares against
+       the write pointer delayed by exactly that many cycles.
+     - ``+test=latency`` at two fills and two rates
+   * - DR-4
+     - medium
+     - A 48-bit counter read as two words about 25 ns apart tore when a carry
+       crossed bit 32 between the reads, which minimum-size frames every 6.7 ns
+       can cause.
+     - A low-word read copies the upper 16 bits into a holding register, which
+       the high-word read returns.
+     - ``+test=counters``, with a counter preset just below 2^32
+   * - DR-5
+     - medium
+     - The register node, counters and outputs of a disabled slice sat behind
+       its clock gate. An access to it was never acknowledged and hung the
+       port, ``tx_valid`` froze high with stale blocks, and re-enabling spliced
+       old and new stream.
+     - The register node, configuration, counters, ``tx_valid`` and
+       ``tx_event`` run on the ungated clock. Disabling and enabling pass the
+       data path through its synchronous reset with the gate open. An absent
+       channel reads 0, ignores writes and acknowledges.
+     - ``+test=disable``, ``run_channels``
+   * - DR-6
+     - medium
+     - A register reset during a long access to a far slice left the core
+       busy. The core missed the short low of the request and acknowledged the
+       old access, and the register side took that acknowledge for its next
+       access, which was then never performed.
+     - The core drops an access whose synchronized request fell before it
+       completed, and raises no acknowledge for it.
+     - ``+test=reg_reset``, ``+test=core_reset``
+   * - DR-7
+     - medium
+     - A stream on an odd bit, or one demapped with a wrong Cm, never locks.
+       Loss of lock needs a lock first, so nothing at the outputs or registers
+       showed the fault.
+     - A hunt timeout event and counter for each 257 slips without lock, and
+       the lock state in STATUS.
+     - ``+test=lock``, with an odd-bit stream
+   * - DR-8
+     - medium
+     - The register to register budget of 580 ps left out the scan flip-flop's
+       overhead (about 97 ps for LVT at SS), local skew and the 5% derates. A
+       stage built to it failed by about 120 ps at SS.
+     - About 460 ps of logic and wire per stage with LVT scan flip-flops, 20 ps
+       of skew inside a unit, SLVT only for the pointer loop and a few critical
+       paths, and the macro setup taken as 55 ps.
+     - The constraints' budgets, and placed timing at SS with scan flip-flops,
+       clock gates, derates and uncertainty
+   * - DR-9
+     - medium
+     - The port budgets assumed clocks at time zero. With a propagated tree
+       reaching the output registers at up to 380 ps, every analyzer output
+       missed setup by more than 130 ps.
+     - Port delays count from the mean clock arrival at the registers, and the
+       port registers lie within 20 ps of it, so the budgets are register to
+       register (290 ps in, 200 ps out).
+     - The sign-off ``sdc`` and ``slack`` checks on the routed layout, port
+       items
+   * - DR-10
+     - medium
+     - An outline of 150 by 240 um gave 66% utilization with the kit's real
+       cell areas, and the logic area under each macro row was 74% full before
+       buffers, with about 900 wires crossing it.
+     - A first outline of about 160 by 256 um (41,000 um2) with bands of about
+       62 um, the long read-data runs on M6 over the macros, and the outline
+       fixed at RTL freeze from the synthesized area.
+     - The placed utilization and the global-route overflow of the first
+       placement
+
+
+Second review
+=============
+
+A second review of the architecture, with the fixes above, found four more
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - What the design does
+     - Covered by
+   * - DR-11
+     - high
+     - An all-data block, flag field 01, has no control header to check. In
+       9,600-byte frames whose payload repeats 01 in stream order, every even
+       offset inside a frame reads 01 and eight data rows, and an idle line
+       reads the same at bit 8 of its block. The aligner locked at such an
+       offset and stayed there.
+     - While hunting, only blocks with a control row that pass every check
+       count toward lock. All-data blocks neither count nor fail, but
+       HUNT_DATA_LIMIT of them in succession (160, more than the 150 blocks of
+       a 9,600-byte frame) count as one failure.
+     - ``+test=lock``
+   * - DR-12
+     - high
+     - After a wait for a row conflict the next block was due three cycles
+       later, but the transcoder needs four. The blocks behind it backed up,
+       and one wait cost up to 13 cycles of latency.
+     - A register copy of the word being filled serves a read of the row
+       written at that edge, so no read waits. The fill delay is exact, so due
+       times keep the spacing of completion times, at least four cycles.
+     - ``+test=rowconflict``, ``+test=latency``
+   * - DR-13
+     - high
+     - The GMP rule did not say whether byte j counts from 0 or 1. Counting
+       from 0 keeps every stuff byte and drops the client byte after it in
+       real traffic, while a model and stimulus written from the same sentence
+       agree and pass.
+     - j runs from 1 to 15,200, and lane 0 of the first word is j = 1. A test
+       uses stuff positions worked out by hand for Cm = 14,622, where j = 1 is
+       stuff and j = 2 is data.
+     - ``+test=gmp``
+   * - DR-14
+     - medium
+     - A core reset alone could change the read data while the register side
+       captured them. The request, still high, looked like a new rise after the
+       reset, so the core repeated the read and reloaded its read-data register
+       while the register side sampled it.
+     - The read-data register has no reset, and the internal core reset is
+       held 40 core cycles (27 ns, more than six ``clk_reg`` periods) after
+       ``rst_core_n`` rises. An answered request has fallen before the core
+       looks again, and an unanswered one is still served.
+     - ``+test=core_reset``

@@ -1,0 +1,908 @@
+========================
+Dinant-DMP specification
+========================
+
+Dinant-DMP recovers 100GbE from up to four ODU4 tributaries. Each tributary
+arrives as 128-bit OPU4 payload words from the OTN framer. A channel slice drops
+the GMP stuff bytes, writes the packed client bytes into an elastic store, finds
+the 514-bit block boundaries, rebuilds eight 64B/66B blocks from each block,
+checks the Ethernet stream and passes two 66-bit blocks per cycle, with its
+error events, to the traffic analyzer. A register port on its own clock sets the
+thresholds and reads the counters.
+
+The block is one flat layout in ASAP7 at 1.475 GHz, with its own clock
+distribution. Setup is timed at SS (0.63 V, 100 C), hold at SS and FF. You find
+the ports, the register map and the behaviour at each reset in the interface
+specification.
+
+
+Configuration
+=============
+
+The top module is ``dinant_dmp`` with the parameter ``NUM_CHANNELS`` (2 to 4,
+planned at 4). The port list does not change with ``NUM_CHANNELS``. The slices
+that it leaves out are not built, and their outputs are driven 0.
+
+A slice accepts one payload word and emits up to two 66-bit blocks per cycle.
+At 1.475 GHz that is 2.95 G blocks/s against the 1.5625 G blocks/s of 100GbE.
+
+======================  ======================================================
+Item                    Value
+======================  ======================================================
+Core clock              ``clk_core``, 678 ps
+Register clock          ``clk_reg``, 4 ns, asynchronous to ``clk_core``
+Scan shift              both clocks at 5 ns, ``scan_en`` = 1
+Store                   8 macros of 128 x 64 bits per slice, 32 in all
+Cells (estimate)        19,000 per slice, 6,000 common, 82,000 for four slices
+======================  ======================================================
+
+
+Data path
+=========
+
+Every unit of a slice runs on ``clk_core``. The data-path registers sit behind
+the slice's clock gate, and the output registers, the register node, the
+configuration and the counters are on the ungated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Work
+     - Stages
+   * - ``gmp_demapper``
+     - Data or stuff decision for 16 lanes, compaction, rotation to the store's
+       byte position
+     - 4
+   * - ``elastic_store``
+     - Byte write pointer and its fill delay, four banks of two macros, read-data
+       capture registers
+     - 1 write, 1 read
+   * - ``block_aligner``
+     - Word and offset pointer, 640-bit window, 514-bit shifter, hunt and lock
+     - 2
+   * - ``reverse_transcoder``
+     - Flag and control-row decode, verdict, rebuild of eight 66-bit blocks
+     - 2
+   * - ``stream_checker``
+     - Block-type and sequence checks, CRC-32 over 128 bits per cycle
+     - 3
+
+Bit order
+---------
+
+Everything is least significant bit first.
+
+* Lane ``i`` (0 to 15) of channel ``c`` is ``rx_data[128c + 8i +: 8]``, and
+  lane 0 is the first byte in time.
+* The packed stream is the sequence of data bytes, stuff removed, in arrival
+  order. Stream bit ``8b + k`` is bit ``k`` of packed byte ``b``.
+* Store word ``w`` holds packed bytes ``16w`` to ``16w + 15``, byte ``m`` in
+  bits ``[8m+7:8m]``, so word bit ``i`` is stream bit ``128w + i``.
+
+
+Block formats
+=============
+
+514-bit block
+-------------
+
+The 514-bit block is the 513B block of the OTN interface recommendation's 512B/513B
+transcoding annex with one more check bit. Block bit ``n`` is stream bit
+``start + n``. The rows are not scrambled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Block bits
+     - Content
+   * - 0
+     - Flag F, 1 when the block holds at least one control row
+   * - 1
+     - Flag check, which must equal NOT F
+   * - ``2 + 64r`` to ``2 + 64r + 63``
+     - Row ``r`` (0 to 7). Row bit ``m`` is block bit ``2 + 64r + m``
+
+The legal flag fields (bit 0, bit 1) are (0, 1), a block of eight data rows, and
+(1, 0), a block with control rows. The fields (0, 0) and (1, 1) are illegal.
+
+A data row is the 64-bit payload of a data block, payload byte ``k`` in row bits
+``[8k+7:8k]``. A control row carries:
+
+=============  ==========================================================
+Row bits       Field
+=============  ==========================================================
+0              FC, 1 when another control row follows
+3:1            POS, the position (0 to 7) of the block among the eight
+7:4            CB TYPE, the block type in four bits
+63:8           Payload bytes 1 to 7 of the control block
+=============  ==========================================================
+
+With F = 1 the control rows come first, in rising POS. Every control row has
+FC = 1 except the last, which has FC = 0. The data rows follow in their original
+order and take the positions that no POS names.
+
+========  =========  ========  =========  ========  =========
+CB TYPE   Type       CB TYPE   Type       CB TYPE   Type
+========  =========  ========  =========  ========  =========
+0         unknown    5         0x55       A         0xAA
+1         0x1E       6         0x78       B         0xB4
+2         0x2D       7         0x4B       C         0xCC
+3         0x33       8         0x87       D         0xD2
+4         0x66       9         0x99       E         0xE1
+\                    \                    F         0xFF
+========  =========  ========  =========  ========  =========
+
+CB TYPE 0 is a header error.
+
+66-bit block
+------------
+
+On ``tx_data`` a 66-bit block has its sync header in bits ``[1:0]`` (``2'b01``
+data, ``2'b10`` control) and its payload in bits ``[65:2]``, payload byte ``k`` in
+bits ``[2+8k+7:2+8k]``. Payload byte 0 of a control block is its block type. The
+blocks follow the Ethernet standard's 64B/66B PCS clause.
+
+
+GMP demapper
+============
+
+A frame is 950 valid words (15,200 bytes). A word is accepted only with
+``rx_valid`` = 1, and ``rx_frame_start`` and ``rx_cm`` are read only with
+``rx_valid`` = 1.
+
+Data rule
+---------
+
+Byte ``j`` of a frame, counted from 1 to 15,200, is data when
+
+   (j x Cm) mod 15,200 < Cm
+
+Lane ``i`` of frame word ``k`` (``k`` from 0) is byte ``j = 16k + i + 1``, so lane
+0 of the first word is ``j`` = 1. For Cm = 14,622, byte 1 gives 14,622, which is
+not below Cm, so it is stuff, and byte 2 gives 29,244 mod 15,200 = 14,044, so it
+is data. Cm = 0 is legal and the frame carries no data.
+
+Cm timing
+---------
+
+The Cm presented with a frame start (``rx_valid`` and ``rx_frame_start``) applies
+to the next frame, as GMP carries Cm one frame ahead.
+
+Framing
+-------
+
+After a reset or a restart of the slice the demapper is out of frame. The first
+word with ``rx_frame_start`` puts it in frame. That frame's Cm is unknown, so the
+frame is dropped and no byte of it is written, while its ``rx_cm`` is kept for
+the next frame.
+
+Out of frame no byte is written. In frame, ``rx_frame_start`` is expected on valid word 0 of each frame and on no
+other word. A missing start (word 0 without it) or an early one (on any other
+word) is a frame start error. The word is not written and the demapper goes out
+of frame. An early start is also taken as the first frame start after the error,
+so that frame is dropped and its Cm kept.
+
+A Cm above 15,200 is a Cm range error, and the frame it announces is dropped
+whole. A valid Cm that differs from the previous valid Cm by more than CM_STEP
+is a Cm step error, and the new Cm is used anyway. The first Cm after going in
+frame or after a range error is not step-checked.
+
+Each data byte is written to the store in order, and the store's byte write
+pointer advances by the number of data bytes in the word.
+
+
+Elastic store
+=============
+
+Banks and macros
+----------------
+
+A slice has four banks, each of two ``fakeregfile_128x64`` macros behind the
+``ram_128x64_1r1w`` wrapper. Bank ``b`` holds word ``w`` when ``w mod 4 = b``, at
+row ``(w / 4) mod 128``, so the store holds 512 words. Macro 0 of a bank holds
+bytes 0 to 7 of the word (bits 63:0) and macro 1 bytes 8 to 15. The macros
+register their read address, so read data follow the edge after the address.
+
+Byte-masked writes
+------------------
+
+The write pointer P counts bytes. It has 14 bits: the byte position in the
+8,192-byte ring and one wrap bit. A write cycle writes ``n`` data bytes (0 to 16)
+from P. It fills word ``A = P / 16`` from byte ``P mod 16`` and, when it runs past
+byte 15, word ``A + 1`` from byte 0. One 128-bit write bus carries the bytes
+rotated to their byte positions, with one byte mask for each of the two words.
+The two words always lie in different banks.
+
+Every data byte is in the store one edge after the write register holds it, so
+no block waits for a later payload word to complete its last word.
+
+Fill and delay structure
+------------------------
+
+The fill F is a number of core cycles, from 0 to 63 (register FILL). The store
+keeps a 64-entry history of P, one entry per cycle, and gives the aligner the
+pointer of exactly F cycles ago. A block is therefore read no earlier than F
+cycles after its last byte was written, whatever Cm and ``rx_valid`` do.
+
+Raising FILL while traffic runs moves the delayed pointer back in time, so the
+store then holds less than the fill and signals underflow. Lowering FILL while
+traffic runs is seamless, since blocks only become due earlier and the aligner
+still reads at most one block per four cycles.
+
+Row-copy bypass
+---------------
+
+A read never takes data from a macro row at the edge at which that row is
+written. The store keeps a register copy of the word being filled. When the
+aligner reads that word at the edge at which it is written, the store returns
+the copy, which holds the word's content before that edge. The bytes written at
+that edge lie past the block's last byte, so the block is complete. No read
+waits, and the design does not depend on the macro's read-during-write
+behaviour.
+
+Occupancy and restart
+---------------------
+
+The occupancy is the live write word pointer minus the aligner's word pointer
+W. The store overflows when the occupancy exceeds OCC_LIMIT. In normal traffic
+the store holds about F + 6 words, so an overflow shows a fill or a limit set
+beyond the traffic. The store underflows when the delayed write pointer falls
+behind the end of the last block the aligner has read.
+
+Either case raises a store event, counts once and restarts the store:
+
+* the write pointer and every entry of the delay history return to 0,
+* the aligner's pointer returns to (0, 0) and the aligner hunts,
+* lock is dropped without a lock event or a LOCK_LOST count,
+* the transcoder's and checker's frame state are cleared, and a frame in
+  progress is abandoned without being counted.
+
+The demapper keeps its framing and writes its next data bytes from pointer 0.
+
+
+Block aligner
+=============
+
+Pointer and reads
+-----------------
+
+The pointer is a word address W (10 bits with wrap) and an even bit offset
+``o`` (0 to 126). The block at (W, o) is stream bits ``128W + o`` to
+``128W + o + 513``, which lie in words W to W + 4, its last bit always in W + 4.
+Every block starts on an even bit because GMP moves whole bytes and the block
+stream starts on a byte boundary.
+
+A block is due when the delayed write pointer has passed its last byte, that is
+when ``floor((128W + o + 513) / 8)`` is below the delayed P, modulo the ring.
+At the edge where the block is due, words W + 1 to W + 4 are read from the four
+banks at once, one read per bank. The held word W is read alone into its own
+register in an earlier idle cycle, once the delayed pointer has passed it. The
+read addresses come straight from the next-pointer logic, because the macros
+register them.
+
+After a block the pointer moves 514 bits to ``(W + 4 + carry, (o + 2) mod 128)``,
+plus a slip of two more bits when the hunt rules call for one. A block is just
+over four words and at most one word arrives per cycle, so blocks complete at
+least four cycles apart. The fill delay is exact, so due times keep that
+spacing, and the aligner reads at most one block per four cycles. That leaves
+the idle cycles for the held-word read and matches the transcoder's four cycles
+per block.
+
+Verdict
+-------
+
+The transcoder decodes each block and registers its verdict at edge R + 4 after
+the read edge R:
+
+==============  ===========================================================
+Term            True when
+==============  ===========================================================
+flag_ok         the flag field is legal
+has_control     F = 1 and the field is legal
+header_ok       the FC chain closes, POS rises strictly and no CB TYPE is 0
+types_ok        none of the eight rebuilt blocks is a type error
+seq_ok          none of the eight rebuilt blocks is a sequence error, judged
+                from the unknown state with the checker's rules
+==============  ===========================================================
+
+Hunting
+-------
+
+While hunting, each block falls into one of three classes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Class
+     - Condition
+     - Effect
+   * - counts
+     - flag_ok, has_control, header_ok, types_ok and seq_ok
+     - the good count rises by one
+   * - fails
+     - not flag_ok, or has_control without header_ok, types_ok and seq_ok
+     - slip, good count to 0
+   * - neutral
+     - a legal all-data field (0, 1)
+     - none, but HUNT_DATA_LIMIT neutral blocks in succession fail once
+
+The verdict of block ``n`` arrives after block ``n + 1`` may already have been
+read. A failure of block ``n`` therefore makes the pointer slip two bits after
+block ``n + 1``, which is still at the old offset and is not judged. The good
+count and the neutral count restart at 0 after every failure.
+
+LOCK_GOOD counting blocks in a row, with neutral blocks between them, declare
+lock. The block whose verdict completes the count is the first block emitted.
+Every 257 slips without lock, one sweep of the even offsets, the aligner raises
+a hunt timeout (event LOCK, counter HUNT_TIMEOUT) and restarts its slip count.
+Hunting counts nothing else.
+
+Only blocks with control rows count toward lock because the rows are not
+scrambled. An idle line repeats one block, and POS bits and all-data payloads
+read as legal flag fields at false offsets. The rebuilt-block checks reject the
+false offsets that show a control row, and the data limit of a little more than
+one longest frame (150 blocks for 9,600 bytes) ends a hunt that sees only data.
+
+In lock
+-------
+
+In lock only the flag field is judged for lock. The blocks are grouped into
+windows of LOCK_WINDOW blocks, counted from the first block after the one that
+completed the lock count. LOCK_BAD illegal flag fields within one window lose
+lock: event LOCK, counter LOCK_LOST, a slip of two bits after the following
+block, and hunting restarts. The block whose illegal field ends lock counts
+FLAG_ERR and is not emitted. Every other block in lock is emitted, eight blocks
+over four cycles.
+
+A block in lock with an illegal flag field counts FLAG_ERR (event FLAG), and a
+block with a control header error counts HEADER_ERR (event HEADER). Either is
+emitted as eight error blocks: control, type 0x1E, and eight /E/ codes 0x1E,
+with code ``k`` (7 bits) in bits ``[7k+6:7k]`` of the 56 bits after the type.
+FLAG and HEADER are raised only in lock. The error blocks are class E for the
+checker, so each such block also counts eight TYPE_ERR.
+
+
+Reverse transcoder
+==================
+
+The transcoder rebuilds eight 66-bit blocks from a 514-bit block. A control row
+becomes a control block at position POS, with payload byte 0 the type from
+CB TYPE and payload bytes 1 to 7 from row bits ``[63:8]``. A data row becomes a
+data block whose payload is the row.
+
+The blocks leave two per cycle over four cycles, the earlier block in bits
+``[65:0]`` of the channel's ``tx_data``:
+
+=====  ================
+Cycle  Blocks
+=====  ================
+1      0 in [65:0], 1
+2      2, 3
+3      4, 5
+4      6, 7
+=====  ================
+
+``tx_valid`` is 1 exactly in the cycles that carry blocks, and ``tx_data`` is 0
+whenever ``tx_valid`` is 0.
+
+
+Stream checker
+==============
+
+The checker works on the emitted blocks, two per cycle, the first block first.
+
+Block classes
+-------------
+
+=====  =================================================================
+Class  Blocks
+=====  =================================================================
+D      data block
+S      type 0x78
+T      0x87 (T0), 0x99 (T1), 0xAA (T2), 0xB4 (T3), 0xCC (T4), 0xD2 (T5),
+       0xE1 (T6), 0xFF (T7)
+C      0x1E with the 56 bits after the type all 0 (idles), or 0x4B
+       (ordered set, not checked further)
+E      0x1E with any of those 56 bits set, 0x2D, 0x33, 0x66, 0x55, any
+       other type, and a Tk with a payload bit set after its k data bytes
+=====  =================================================================
+
+A Tk carries ``k`` data bytes in payload bytes 1 to ``k``, and every payload bit
+after them must be 0. Each E block is one type error.
+
+Sequence
+--------
+
+The state is UNKNOWN after a reset, a restart or a lock gain. An E block never
+changes the state and is never a sequence error.
+
+========  ============  ==============  ==================  ====================
+State     C             S               D                   T
+========  ============  ==============  ==================  ====================
+UNKNOWN   IDLE          FRAME           UNKNOWN             IDLE
+IDLE      IDLE          FRAME           error, IDLE         error, IDLE
+FRAME     error, IDLE   error, FRAME    FRAME               IDLE, frame ends
+========  ============  ==============  ==================  ====================
+
+In FRAME, a C abandons the frame, and an S abandons it and starts a new one. The
+hunt verdict's seq_ok applies the same table across the eight blocks of one
+514-bit block, starting from UNKNOWN.
+
+FCS
+---
+
+A frame's bytes are the data bytes of its D blocks (eight each) and of its
+closing Tk (``k`` bytes), from the destination address through the FCS. The S
+block carries only preamble and SFD. The frame is good when the CRC-32 of the
+Ethernet standard's frame check sequence clause, taken over those bytes with the
+FCS, gives the standard residue. An abandoned frame is counted neither good nor
+bad. The result may come a few cycles after the T block.
+
+
+Events and counters
+===================
+
+Each event bit of ``tx_event`` is high for one cycle in every cycle with at
+least one occurrence. The delay from cause to event is a few cycles and is not
+specified. Counters count occurrences, so TYPE and SEQ, which can occur twice in
+a cycle, must be checked on their counters.
+
+===  ======  ===========================================================
+Bit  Name    Raised for
+===  ======  ===========================================================
+0    FLAG    an illegal flag field in lock
+1    HEADER  a control header error in lock
+2    TYPE    a type error on an emitted block
+3    SEQ     a sequence error
+4    FCS     a frame that ended with a bad FCS
+5    GMP     a Cm step, Cm range or frame start error
+6    LOCK    a loss of lock or a hunt timeout
+7    STORE   a store overflow or underflow
+===  ======  ===========================================================
+
+Each slice has fourteen 48-bit counters, which wrap:
+
+===  ===================  =====================================================
+n    Counter              Counts
+===  ===================  =====================================================
+0    BLOCKS               emitted 66-bit blocks, 2 in every ``tx_valid`` cycle
+1    FRAMES_OK            frames with a good FCS
+2    FRAMES_FCS_ERR       frames with a bad FCS
+3    TYPE_ERR             emitted blocks of class E, 0 to 2 a cycle
+4    SEQ_ERR              sequence errors, 0 to 2 a cycle
+5    FLAG_ERR             illegal flag fields in lock
+6    HEADER_ERR           control header errors in lock
+7    LOCK_LOST            losses of lock (a store restart is not one)
+8    HUNT_TIMEOUT         sweeps of 257 slips without lock
+9    CM_STEP              Cm step errors
+10   CM_RANGE             Cm values above 15,200
+11   FRAME_START_ERR      missing or early frame starts
+12   STORE_OVERFLOW       store overflows
+13   STORE_UNDERFLOW      store underflows
+===  ===================  =====================================================
+
+
+Latency
+=======
+
+Edges are counted from the edge that samples the payload word completing a
+block (edge 0, the input register). The first two 66-bit blocks of that block
+leave the output register at edge 11 + F. The specification's limit is edge
+12 + F, with no stall.
+
+=====================  =============================================
+Edge                   Stage
+=====================  =============================================
+0                      input register
+1 to 4                 lane decision, compaction, rotation, write register
+5                      macro write
+6 + F                  macro read (address register in the macro)
+7 + F                  read-data capture
+8 + F, 9 + F           shifter, 514-bit block register at 9 + F
+10 + F                 verdict register
+11 + F                 first ``tx_data`` and ``tx_valid``
+=====================  =============================================
+
+The one spare edge may go to the transcoder if its verdict does not fit one
+cycle. No other stage may be added. A read never waits, because the row-copy
+bypass serves a read of the row being written.
+
+
+Clocks, gating and reset
+========================
+
+Clock gates
+-----------
+
+Clock gates are instances of the ``clock_gate`` wrapper around the kit's ICG
+(``ICGx2_ASAP7_75t_L``), with ``scan_en`` on the test enable. Each slice has:
+
+* one gate for its data path, opened by the enable sequencer,
+* gates for the aligner's window and block registers and for the transcoder's
+  block register, which load once per block.
+
+The register node, configuration, counters, ``tx_data``, ``tx_valid`` and
+``tx_event`` registers run on the ungated clock. There is no latch outside the
+ICG.
+
+Enable and disable
+------------------
+
+When CTRL.ENABLE changes, the slice's data path runs through its synchronous
+reset for at least four cycles with its gate open. A disabled slice then stops
+its data-path clock and drives ``tx_valid``, ``tx_data`` and ``tx_event`` to 0,
+while its registers and counters answer and keep their values. Enabling it again
+restarts the data path as after a core reset. The transition raises no event.
+
+Reset structure
+---------------
+
+Every flip-flop is a scan flip-flop without an asynchronous reset. Each reset
+pin passes through a two-flop ``reset_sync`` in its own domain and is then used
+synchronously. The core reset follows the register bus north with one register
+stage per slice hop, and each slice registers its data-path reset once more.
+The core reset is stretched: the internal core reset stays high
+for 40 core cycles after the synchronized ``rst_core_n`` goes high. The stretch
+covers the worst time for the register side to finish an access whose
+acknowledge the reset cut:
+
+   3 T_reg (acknowledge synchronizer) + 1 T_reg (capture and request drop)
+   + 3 T_core (request synchronizer) = 12 + 4 + 2.0 = 18 ns
+
+which is rounded up to six register periods (24 ns). Forty core cycles are
+27.1 ns. An answered request has therefore fallen before the core samples it
+again, and an unanswered one is still high and is served. The read-data register
+of the core side has no reset, so a core reset never changes a value that the
+register side may be capturing.
+
+Register crossing
+-----------------
+
+The register side captures ``reg_addr``, ``reg_we`` and ``reg_wdata`` into held
+registers without reset and raises an internal request level. The level crosses
+through a ``sync_2ff``, and the core performs one access for each rise of the
+synchronized request, over a pipelined bus with one register stage for each
+slice hop from the south strip. The core loads its read-data register, raises
+its acknowledge level one cycle later, and the level crosses back through a
+``sync_2ff``. The register side captures the read data when the synchronized
+acknowledge rises. If the synchronized request falls before the access
+completes, the core drops the result and raises no acknowledge, so every
+acknowledge answers the request that is high when it rises.
+
+
+Scan
+====
+
+Full scan uses 32 chains, ``scan_in[k]`` to ``scan_out[k]`` for chain ``k``.
+Chain 31 holds the ``clk_reg`` flip-flops, and chains 0 to 30 share the
+``clk_core`` flip-flops evenly, stitched in placement order. No chain crosses a
+clock domain, so no lockup latch is needed. With about 20,000 flip-flops the
+core chains are about 640 long, which shifts in 3.2 us at 5 ns.
+
+The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread. The flow swaps the
+flip-flops for scan flip-flops and stitches the chains, and ``scan_en`` drives
+only the clock gates' test enables in the RTL. A chain never ends on the first
+stage of a synchronizer.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a portrait rectangle, 1 wide by 1.6 high, at 58% utilization of
+the final layout. The core area is
+
+   A_core = (1.05 x (N_ff x a_ff + N_other x a_other) + N_macro x a_macro) / 0.58
+
+with the estimate's figures:
+
+===================  ==========================================  ==============
+Term                 Basis                                       Value
+===================  ==========================================  ==============
+N_ff x a_ff          20,000 scan flip-flops of 1.35 x 0.27 um    7,290 um2
+N_other x a_other    62,000 other cells of about 0.11 um2        6,820 um2
+1.05 x cells         5% for the clock tree and repair            14,816 um2
+N_macro x a_macro    32 macros of 8.36 x 33.6 um                 8,989 um2
+Final area           cells and macros                            23,804 um2
+A_core               at 58%                                      41,042 um2
+===================  ==========================================  ==============
+
+Width W = sqrt(A_core / 1.6) = 160.2 um and height 1.6 W = 256.3 um, rounded to
+a core of 160 x 256 um (40,960 um2, 58.1%). The die adds 2.16 um (eight rows) on
+each side for pin access. These figures are provisional. The outline is fixed
+at RTL freeze from the synthesized area by the same formula, and the flow's
+floorplan script computes it from the netlist.
+
+Bands and south strip
+---------------------
+
+The core is cut into a south strip and one band per channel above it, channel 0
+at the north. The strip takes the common logic's share of the core, but at least
+24 rows (6.48 um). It holds the register port, the bus root, the reset
+synchronizers and the scan pins. The 256 um core is 948 rows, so each band is
+(948 - 24) / 4 = 231 rows, 62.4 um.
+
+In a band the data flow west to east. The demapper sits at the west beside its
+framer pins, the checker and its output registers at the east beside the
+analyzer pins, and the aligner's pointer, shifter and the transcoder in the
+logic area under the macro row. The pointer logic sits under the middle of the
+row, since its loop sets the next cycle's read addresses of all four banks.
+
+Macro row
+---------
+
+The eight macros of a slice form one row along the band's north edge, in four
+bank pairs, banks 0 to 3 from west to east. The two macros of a pair face each
+other across a 6 um channel, the west one (macro 0) mirrored about the y axis,
+so that the pins of both, which lie on one edge of the macro on M4, face the
+channel. The channel holds that bank's 128 read-data capture registers (about
+47 um2 in 202 um2).
+
+=======================================  =====================================
+Dimension                                Value
+=======================================  =====================================
+Pair width                               2 x 8.36 + 6 = 22.72 um
+Gap between pairs                        2 um (1 um halo each side)
+Row width                                4 x 22.72 + 3 x 2 = 96.9 um
+Row position                             east end 10 um from the core edge
+Logic area under the row                 62.4 - 33.6 - 1 = 27.8 um high
+=======================================  =====================================
+
+Tap cells in the 6 um channels must be placed by the floorplan script, because
+automatic tap insertion skips rows this short between macros.
+
+The write, write-address and read-address registers sit 40 um or more from the
+macros, near the demapper output and the pointer, so that the bus wires and
+their repeaters supply most of the hold delay that the macros need. The long
+read-data runs use M6 over the macros, and the write bus runs in the logic area
+and enters the bank channels from the south.
+
+Pins
+----
+
+========  ============================================  =======  ======  =====
+Side      Pins                                          Count    Layer   Pitch
+========  ============================================  =======  ======  =====
+West      ``clk_core``, then per channel ``rx_valid``,  577      M4      0.384
+          ``rx_frame_start``, ``rx_cm``, ``rx_data``
+East      per channel ``tx_valid``, ``tx_event``,       564      M4      0.384
+          ``tx_data``
+South     register port, ``clk_reg``, resets, scan      151      M5      0.960
+========  ============================================  =======  ======  =====
+
+Pitches are in um. A channel has 144 framer pins (128 + 1 + 1 + 14) and 141
+analyzer pins (132 + 1 + 8), all within its own band. The band allows
+62.4 / 144 = 0.433 um, nine M4 tracks of 48 nm, so the pins take eight tracks
+(0.384 um) and span 55 um of the 62.4 um, which keeps each channel's group
+clear of its neighbour. The south edge allows 160 / 151 = 1.06 um, and 20 M5
+tracks (0.96 um) span 144 um. M4 is horizontal and M5 vertical in the kit, so
+these are the layers that leave the west, east and south edges.
+
+The order of the pins along each edge is given in the integration notes.
+
+Routing layers
+--------------
+
+Signals use M1 to M7. The standard-cell rails are on M1 and M2, and the power
+mesh is on M8 and M9, with via stacks down to the rails and to the macros' M4
+power pins. The macros block M1 to M4. Horizontal tracks are scarce along the
+macro row and in the logic area under it, which carries the 512 read bits, the
+write bus and the shifter's spans.
+
+
+Clock tree
+==========
+
+``clk_core`` enters at the north-west corner. A placed trunk of large buffers on
+M6 and M7, at double width and spacing, runs east from the pin to the die's
+vertical centre line, down it to the point midway between the four band taps,
+and splits twice, so that every tap lies about 315 um of wire from the pin. Each
+band has one tap, in the middle of its logic area, and the tree builder makes
+only the leaf trees under the taps. Trunk buffers stand in the logic area, never
+over a macro.
+
+=============================================  ===============================
+Target at SS                                   Value
+=============================================  ===============================
+Insertion delay, every sink                    at most 380 ps
+Trunk, pin to each tap                         about 170 ps, taps within 10 ps
+Leaf trees, tap to sink                        at most 210 ps
+Skew window, flip-flop and SRAM clock pins     60 ps
+SRAM clock pins                                20 to 30 ps ahead of the
+                                               flip-flops that write them
+Port registers                                 within 20 ps of the mean
+                                               arrival
+=============================================  ===============================
+
+The trunk figure assumes seven stages of about 24 ps, each driving about 45 um
+of wire and the next buffer. The SRAM clock advance helps write hold and read setup and
+costs only write setup, where the write bus has room. The SRAM clock pins are
+hung on the register tree after it is built, rather than on a tree of their
+own, so that their advance is set against the flip-flops beside them.
+
+``clk_reg`` has a small tree of its own in the south strip, held to the same
+insertion limit and window.
+
+
+Timing budgets
+==============
+
+The budgets below are the logic and wire delay available to a path at SS. They
+use these figures:
+
+=========  ==============================================================  =====
+Symbol     Meaning                                                         ps
+=========  ==============================================================  =====
+T          ``clk_core`` period                                             678
+U          setup uncertainty                                               20
+t_cq       LVT scan flip-flop clock to output, 20 ps slew, 3 fF            70
+t_su       LVT scan flip-flop setup                                        27
+s          skew between registers of one unit, or of a port register
+           against the mean arrival                                        20
+d          5% derate on the unshared clock paths, 200 ps each side         20
+m          reserve for the change from placed to routed parasitics         30
+t_acc      macro access time (typical view, derated by 10%)                240
+t_msu      macro setup (typical view, derated by 10%)                      55
+t_adv      SRAM clock advance                                              20-30
+=========  ==============================================================  =====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Path
+     - Formula
+     - Budget
+   * - Register to register
+     - (T - U - s - t_su - d) / 1.05 - t_cq - m
+     - 460 ps
+   * - Input pin to first register
+     - T - 250 - U - s - (t_cq + t_su)
+     - 290 ps
+   * - Last register to output pin
+     - T - 340 - U - s - (t_cq + t_su)
+     - 200 ps
+   * - Macro read data to capture register
+     - T - U - t_acc - t_su + 20 - m
+     - 380 ps
+   * - Register to macro input, pointer loop included
+     - (T - U - t_msu - 30) / 1.05 - t_cq
+     - 470 ps
+   * - Register port, each way
+     - 4,000 - 2,200 - U - s - (t_cq + t_su)
+     - 1.6 ns
+
+Port delays count from the mean clock arrival at the block's registers, so the
+port budgets are register to register. The input and output budgets count the
+whole flip-flop overhead although one register of the path is outside the
+block, which leaves about 70 ps (input) and 27 ps (output) for the derate. The
+first register sits within 20 um of its pin, and no logic follows the last
+register. The macro paths take the advance at its least helpful end. The pointer
+loop path has no reserve, so it takes SLVT cells where placed timing shows a
+miss.
+
+SRAM write hold at FF needs the data to reach the macro 1.1 x 50 + 8 - 20 = 43 ps
+after the launching register's clock. The register's own clock to output gives
+about 33 ps at FF, and the 40 um of wire and repeater supply the rest.
+
+Crossings
+---------
+
+Both clocks are asynchronous. Each crossing keeps a bounded delay, with clock
+latency ignored, and has no hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Paths
+     - Bound
+     - Reason
+   * - ``clk_reg`` to ``clk_core`` (request level, held address, ``reg_we``,
+       write data)
+     - 1,200 ps
+     - The core samples the held registers two core edges after the first
+       edge at which the request's first synchronizer stage can see it,
+       2 x 678 = 1,356 ps, less 150 ps for the request's own wire and
+       resolution time
+   * - ``clk_core`` to ``clk_reg`` (acknowledge level, read data)
+     - 4,000 ps
+     - The register side takes the read data two register edges after the
+       acknowledge reaches its synchronizer, which leaves 8 ns. One register
+       period keeps the wires short
+   * - ``rst_core_n``, ``rst_reg_n`` pin to first synchronizer stage
+     - 678 ps
+     - The pins are asynchronous and feed only their synchronizers
+
+Reset bounds
+------------
+
+Both clocks must run while a reset is applied. A reset pin is seen when it is
+low at a rising edge of its own clock with the synchronizer's setup and hold
+met. A pulse of one full period driven from that clock is enough, and an
+asynchronous pulse must last two periods.
+
+=====================================  =======================================
+Event                                  Bound
+=====================================  =======================================
+``rst_reg_n`` falls                    register side in reset within 3
+                                       ``clk_reg`` edges
+``rst_reg_n`` rises                    register side out of reset within 3
+                                       ``clk_reg`` edges
+``rst_core_n`` falls                   every core register in reset within 10
+                                       ``clk_core`` edges
+``rst_core_n`` rises                   core registers out of reset no earlier
+                                       than 40 and no later than 48
+                                       ``clk_core`` cycles later
+``rst_core_n`` rises                   every data path takes framer words no
+                                       later than 60 ``clk_core`` cycles later
+=====================================  =======================================
+
+The core bounds count the two synchronizer edges, the stretch register, four
+slice hops, the data-path reset register and, for the data path, the enable
+sequence that follows every reset. The internal resets are ordinary
+synchronous nets, so their buffer trees meet the register to register budget.
+
+Constraints' drivers and loads
+------------------------------
+
+Every input, clocks and resets included, is driven by ``BUFx4_ASAP7_75t_L``,
+which stands for the chip top's repeater before the pin. Every output carries
+10 fF, the chip top's first repeater about 55 um away:
+0.173 fF/um x 55 um + 0.53 fF (``BUFx4_ASAP7_75t_L`` input at SS) = 10 fF.
+
+
+Power
+=====
+
+The estimate at SS (0.63 V, 1.475 GHz) is the macros' 3 mW each plus the logic:
+
+=================================================  ================  =======
+Part                                               Basis             mW
+=================================================  ================  =======
+Macros                                             32 x 3 mW         96
+Clock network, C V^2 f                             about 20 pF       12
+Flip-flop clock pins' internal energy              20,000 x 2 x      25
+                                                   0.42 fJ x f
+Data switching and cell internal, 0.15 toggles     164 pF            14
+Leakage at 100 C                                   82,000 cells      1
+Total                                                                148
+=================================================  ================  =======
+
+The total draws about 235 mA. It is provisional until the power check reports
+the routed netlist on the workload run's activity. The static IR drop must stay
+within 3% on each rail, 18.9 mV of 0.63 V, at the workload's power.
+
+The M9 stripes feed the rails through via stacks. A rail between two stacks a
+distance L apart drops J R L^2 / 8, with about 1.5 uA/um of rail current
+(235 mA over 41,000 um2 and 0.27 um rows) and about 28 ohm/um for the M1 and M2
+rails together, so a stripe pitch near 20 um keeps the rail share near 2 mV.
+
+
+Cell mix
+========
+
+SLVT cells may be at most 25% of the cells (about 20,500 of 82,000). They are
+kept for the pointer loop and the few other paths that placed timing shows
+short. The pointer loops of four slices are about 4,000 cells, 5% of the total.
+
+Hold buffers must stay under 7% of the cell area (about 1,040 um2 of
+14,816 um2). The estimate is 3.8%: one ``HB1xp67_ASAP7_75t_L`` (0.058 um2) on
+each of the 4,608 macro data, mask, address and enable inputs (269 um2, 1.8%)
+and on a quarter of the 20,000 scan hops (292 um2, 2.0%).
+
+
+Provisional figures
+===================
+
+The outline, the bands, the macro row's position, the pin coordinates, the trunk
+length and delay, the power estimate and the hold-buffer estimate rest on the
+cell estimate and the kit's typical-only macro view. The outline is fixed at RTL
+freeze from the synthesized area, and the others are replaced by the figures of
+the first routed layout.
