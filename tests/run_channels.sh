@@ -1,0 +1,32 @@
+#!/bin/sh
+# Channel-count test at NUM_CHANNELS = 2 and 3
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/tb
+
+status=0
+for channels in 2 3; do
+    echo "run_channels: NUM_CHANNELS = $channels"
+    log="build/tb/channels_$channels.log"
+
+    # Run the channel-count bench in the simulator
+    make -s -f tools/sim.mk sim-channels CHANNELS="$channels" > "$log" 2>&1
+    code=$?
+    last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)
+
+    # Judge the run by its exit code and last line
+    if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
+        echo "run_channels: NUM_CHANNELS = $channels PASS"
+    else
+        echo "run_channels: NUM_CHANNELS = $channels FAIL (see $log)"
+        grep -m 5 -E 'ERROR|BENCH FAIL|rror' "$log"
+        status=1
+    fi
+done
+
+if [ "$status" -eq 0 ]; then
+    echo "PASS"
+else
+    echo "FAIL"
+fi
+exit "$status"
