@@ -1,0 +1,100 @@
+# Dinant-DMP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS := 8
+BUILD := build/flow
+SYNTH_DIR := $(BUILD)/synth
+ORFS_DIR := $(BUILD)/orfs
+RESULTS := $(ORFS_DIR)/results/asap7/dinant_dmp/base
+PLACED_DIR := $(BUILD)/placed
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SYNTH_VT ?= L SL
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+include tools/flow.mk
+
+.PHONY: all flow synth floorplan place report check clean FORCE
+all: flow
+flow: check
+
+# Stage hashes
+# Each stamp is rewritten only when the content of its inputs or settings changes, so a stage is redone on content,
+# not dates.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^) | sed 's/ .*//'; echo "$(stamp_settings)"; } | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/interfaces.sdc
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/dinant_dmp.v flow/config.mk tools/flow.mk constraints/func.sdc constraints/interfaces.sdc \
+	flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl
+REPORT_INPUTS := $(RESULTS)/3_place.odb flow/report_place.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
+
+$(BUILD)/stamps/synth: stamp_settings = $(SYNTH_VT)
+$(BUILD)/stamps/floorplan: stamp_settings = $(FLOW_DONT_USE) $(THREADS)
+$(BUILD)/stamps/synth: $(SYNTH_INPUTS) FORCE
+	$(content_stamp)
+$(BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(content_stamp)
+$(BUILD)/stamps/place: $(PLACE_INPUTS) FORCE
+	$(content_stamp)
+$(BUILD)/stamps/report: $(REPORT_INPUTS) FORCE
+	$(content_stamp)
+
+# Synthesis
+synth: $(SYNTH_DIR)/dinant_dmp.v
+$(SYNTH_DIR)/dinant_dmp.v: $(BUILD)/stamps/synth
+	@echo "synthesis: $(words $(RTL_FILES)) files"
+	$(SYNTH_COMMAND) > $(SYNTH_DIR).log 2>&1 || (tail -20 $(SYNTH_DIR).log; false)
+	@grep -E "FLOW-040|Warning" $(SYNTH_DIR).log || true
+	@cat $(SYNTH_DIR)/area.rpt
+	grep -E '^  [A-Za-z0-9_]+ +\S+ +\($$' $@ | awk '{print $$2}' | sed 's/^\\//; s/^g_slice\[[0-9]\]/g_slice[*]/' \
+		| awk -F. '{ if ($$1 ~ /^g_slice/) unit = (NF > 3) ? $$1 "." $$2 "." $$3 : $$1 "." $$2; \
+			else unit = (NF > 1) ? $$1 : "(top)"; count[unit]++ } \
+			END { for (unit in count) printf "%8d %s\n", count[unit], unit }' \
+		| sort -k2 > $(SYNTH_DIR)/cells_by_unit.txt
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# Floorplan, macros, taps and grid
+# The netlist and SDC go in under the open flow's names, so its own synthesis step never runs.
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(BUILD)/stamps/floorplan $(SYNTH_DIR)/dinant_dmp.v
+	@mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
+	cp $(SYNTH_DIR)/dinant_dmp.v $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_MAKE) -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc floorplan
+
+# Placement, restarting from the saved floorplan
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(BUILD)/stamps/place
+	rm -f $(RESULTS)/3_*
+	$(LAYOUT_MAKE) $(foreach file,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_1_floorplan.odb 2_2_floorplan_macro.odb \
+		2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc,-o $(CURDIR)/$(RESULTS)/$(file)) place
+
+# Placed timing in both modes, DEF and picture
+report: $(PLACED_DIR)/dinant_dmp.def
+$(PLACED_DIR)/dinant_dmp.def: $(BUILD)/stamps/report
+	@mkdir -p $(PLACED_DIR)
+	for mode in shift func; do \
+		MODE=$$mode PLACED_DB=$(RESULTS)/3_place.odb PLACED_DIR=$(PLACED_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+			$(PLACE_REPORT_COMMAND) > $(PLACED_DIR)/report_$$mode.log 2>&1 || (tail -30 $(PLACED_DIR)/report_$$mode.log; false); \
+		cat $(PLACED_DIR)/summary_$$mode.txt; \
+	done
+	QT_QPA_PLATFORM=offscreen PLACED_DIR=$(PLACED_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_init -exit flow/picture.tcl > $(PLACED_DIR)/picture.log 2>&1 || (tail -20 $(PLACED_DIR)/picture.log; false)
+
+# Floorplan and scan targets
+check: $(PLACED_DIR)/dinant_dmp.def
+	python3 scripts/check_floorplan.py --def $(PLACED_DIR)/dinant_dmp.def --config flow/config.mk
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

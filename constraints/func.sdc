@@ -1,0 +1,20 @@
+# Functional mode
+
+# Core clock
+create_clock -name clk_core -period 678 [get_ports clk_core]
+
+# Register clock
+create_clock -name clk_reg -period 4000 [get_ports clk_reg]
+
+# Hold the clock gates and scan flip-flops in mission mode.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/interfaces.sdc
+
+# Scan outputs
+# The tester samples scan_out only in shift mode, so their functional paths are not timed.
+set_false_path -to [get_ports {scan_out[*]}]
+
+# Scan inputs
+# With scan_en held at 0 the scan flip-flops take their data inputs, so nothing from scan_in is sampled.
+set_false_path -from [get_ports {scan_in[*]}]

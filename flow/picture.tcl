@@ -1,0 +1,16 @@
+# Layout picture
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_def $::env(PLACED_DIR)/dinant_dmp.def
+
+# Hide the mesh layers so the cells and macros show
+set options {}
+foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.1 {*}$options $::env(PLACED_DIR)/dinant_dmp.png

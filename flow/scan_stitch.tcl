@@ -1,0 +1,175 @@
+# Scan chains by location
+
+set block [ord::get_db_block]
+set chains 32
+set register_chain 31
+
+# Return the driving instance terminal of a net, or NULL
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Return the clock port behind a clock pin, through buffers and clock gates
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set source [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        set net [[$inst findITerm $source] getNet]
+    }
+    return ""
+}
+
+# Return whether a scan flop samples another clock domain or a reset pin, which makes it a synchronizer's first stage
+proc first_stage {inst domain} {
+    set net [[$inst findITerm D] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[string match rst_* [$bterm getName]]} {
+                return 1
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set source [$driver getInst]
+        if {[string match SDFH* [[$source getMaster] getName]]} {
+            return [expr {[clock_root [$source findITerm CLK]] ne $domain}]
+        }
+        if {![regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+            return 0
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return 0
+}
+
+# Sort the scan flops by clock domain
+set core_flops {}
+set register_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set domain [clock_root [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    set entry [list $inst $x $y [first_stage $inst $domain]]
+    switch -- $domain {
+        clk_core { lappend core_flops $entry }
+        clk_reg { lappend register_flops $entry }
+        default { error "scan stitch: [$inst getName] is clocked from '$domain'" }
+    }
+}
+puts "scan stitch: [llength $core_flops] core and [llength $register_flops] register flip-flops"
+
+# Order flops in a snake over horizontal slabs, so each chain stays local
+proc snake {flops slabs} {
+    set flops [lsort -integer -decreasing -index 2 $flops]
+    set per_slab [expr {int(ceil(double([llength $flops]) / $slabs))}]
+    set ordered {}
+    for {set slab 0} {$slab < $slabs} {incr slab} {
+        set members [lrange $flops [expr {$slab * $per_slab}] [expr {($slab + 1) * $per_slab - 1}]]
+        lappend ordered {*}[lsort -integer [expr {$slab % 2 ? "-decreasing" : "-increasing"}] -index 1 $members]
+    }
+    return $ordered
+}
+
+# Cut the core order into balanced chains
+set core_order [snake $core_flops [expr {$chains - 1}]]
+set per_chain [expr {int(ceil(double([llength $core_order]) / ($chains - 1)))}]
+for {set chain 0} {$chain < $chains - 1} {incr chain} {
+    set members($chain) [lrange $core_order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+}
+set members($register_chain) [snake $register_flops 1]
+
+# Return the net on a pin, making one if the pin is open
+proc net_on {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set inst [$iterm getInst]
+        set net [odb::dbNet_create [$inst getBlock] "scan_[$inst getId]_[[$iterm getMTerm] getName]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Remove the now unloaded tie and buffers that held a scan output
+proc remove_tie {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        set next NULL
+        if {[$inst findITerm A] ne "NULL"} {
+            set next [[$inst findITerm A] getNet]
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+# Return the net behind a new buffer at a scan input, placed at its pin
+# The scan inputs drive nothing before stitching, so they got no port buffer with the others.
+proc buffered_input {port chain} {
+    set block [$port getBlock]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$port getName]]
+        $port connect $net
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_in_buffer_$chain]
+    set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set pin [$port getBBox]
+    $buffer setLocation [$pin xMin] [expr {[[$block getCoreArea] yMin] + 1000}]
+    $buffer setPlacementStatus PLACED
+    return $buffered
+}
+
+# Stitch each chain from its scan_in to its scan_out, keeping the scan outputs' port buffers
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops $members($chain)
+    if {[lindex $flops end 3]} {
+        set last [lindex [lsearch -all -exact -index 3 $flops 0] end]
+        set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+    }
+    set net [buffered_input [$block findBTerm "scan_in\[$chain\]"] $chain]
+    foreach entry $flops {
+        set inst [lindex $entry 0]
+        [$inst findITerm SI] connect $net
+        set net [net_on [$inst findITerm QN]]
+        puts $record "$chain [$inst getName]"
+    }
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$scan_out getNet]
+    set driver [driver_of $port_net]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set input [[$driver getInst] findITerm A]
+        set tie [$input getNet]
+        $input disconnect
+        $input connect $net
+    } else {
+        set tie $port_net
+        $scan_out disconnect
+        $scan_out connect $net
+    }
+    remove_tie $tie
+}
+close $record
+puts "scan stitch: $chains chains of up to $per_chain flip-flops, register chain [llength $members($register_chain)]"
