@@ -19,9 +19,19 @@ specification.
 Configuration
 =============
 
-The top module is ``dinant_dmp`` with the parameter ``NUM_CHANNELS`` (2 to 4,
-planned at 4). The port list does not change with ``NUM_CHANNELS``. The slices
-that it leaves out are not built, and their outputs are driven 0.
+The top module is ``dinant_dmp`` with the parameter ``NUM_CHANNELS`` (2 to 4).
+Four slices were planned, at an estimate of 19,000 cells each and 6,000 common,
+82,000 in all. The first synthesis of the full RTL gave 109,072 cells with four
+slices, about 27,000 a slice, so ``NUM_CHANNELS`` is set to 3, the value whose
+count (82,733 cells) lies nearest the planned 82,000. The slices are larger
+than estimated because every register with an enable takes a multiplexer cell
+in this library, which has no enable flip-flop, and because the store's fill
+delay and the 48-bit counters cost more than planned. The figures by unit are
+in the run records.
+
+The port list does not change with ``NUM_CHANNELS``. The slices that it leaves
+out are not built, their inputs are not read and their outputs are driven 0.
+With three channels the tester checks three tributaries at a time.
 
 A slice accepts one payload word and emits up to two 66-bit blocks per cycle.
 At 1.475 GHz that is 2.95 G blocks/s against the 1.5625 G blocks/s of 100GbE.
@@ -32,8 +42,9 @@ Item                    Value
 Core clock              ``clk_core``, 678 ps
 Register clock          ``clk_reg``, 4 ns, asynchronous to ``clk_core``
 Scan shift              both clocks at 5 ns, ``scan_en`` = 1
-Store                   8 macros of 128 x 64 bits per slice, 32 in all
-Cells (estimate)        19,000 per slice, 6,000 common, 82,000 for four slices
+Store                   8 macros of 128 x 64 bits per slice
+Channels built          3 (24 macros)
+Cells (synthesis)       82,733 with three slices
 ======================  ======================================================
 
 

@@ -1,7 +1,7 @@
 // Dinant-DMP top level
 
 module dinant_dmp #(
-  parameter NUM_CHANNELS = 4
+  parameter NUM_CHANNELS = 3
 ) (
   input  wire         clk_core,
   input  wire         clk_reg,
