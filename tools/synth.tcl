@@ -31,7 +31,7 @@ set_reset_inputs {rst_core_n rst_reg_n}
 set_keep_hierarchy -all -across
 
 # Read the design and the functional constraints
-read_rtl -top dinant_dmp -parameter NUM_CHANNELS=4 $rtl_files
+read_rtl -top dinant_dmp $rtl_files
 set_thread_count 8
 read_sdc -read_dir constraints -read_dir /opt/signoff constraints/func.sdc
 
