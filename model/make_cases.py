@@ -10,7 +10,7 @@ import zlib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import registers
-from reference import planned_output_edges, run_channel
+from reference import BLOCK_BITS, DEFECTS, planned_output_edges, run_channel
 from stream import (
     ERROR_BLOCK_E, BlockTraffic, FramePlan, Mapper, control_block,
     data_block, line_value, no_gaps, pattern_gaps, plan_frames, random_gaps,
@@ -55,9 +55,11 @@ def config_writes(fill=None, lock_good=None, lock_window=None, lock_bad=None, hu
 class Channel:
     """One channel of a case: its traffic, rx lines and model result."""
 
-    def __init__(self, name, offset, lines, traffic, note, expected=None, clean=True):
+    def __init__(self, name, offset, lines, traffic, note, expected=None, clean=True, origin=None):
         self.name = name
         self.offset = offset
+        self.origin = offset if origin is None else origin
+        self.catches = ()
         self.lines = lines
         self.traffic = traffic
         self.note = note
@@ -67,7 +69,7 @@ class Channel:
 
 
 def build(case, channel, offset, limit, fill_traffic, plans, gaps=no_gaps, leading=0,
-          junk_idle_lines=True, note="", expected=None, clean=True, lead_groups=0):
+          junk_idle_lines=True, note="", expected=None, clean=True, lead_groups=0, skip_bits=0):
     traffic = BlockTraffic(seed_of(case, channel, "blocks"))
     traffic.idles(8 * lead_groups)
     fill_traffic(traffic)
@@ -77,10 +79,15 @@ def build(case, channel, offset, limit, fill_traffic, plans, gaps=no_gaps, leadi
         traffic.frames(10)
         traffic.pad_group()
 
-    stream = traffic.packed_stream(offset)
+    # a stream that begins inside a block has no filler bits
+    if skip_bits:
+        stream = traffic.packed_stream_inside(skip_bits)
+    else:
+        stream = traffic.packed_stream(offset)
     mapper = Mapper(seed_of(case, channel, "mapper"), stream, gaps, junk_idle_lines)
     lines = mapper.run(plans, limit, leading)
-    return Channel(channel, offset, lines, traffic, note, expected, clean)
+    origin = -skip_bits if skip_bits else offset
+    return Channel(channel, offset, lines, traffic, note, expected, clean, origin)
 
 
 def steady_plans(case, channel, limit, centre=14600, spread=10, step=4):
@@ -131,6 +138,16 @@ def case_latency(fill):
     return channels, writes, "FILL %d, LOCK_GOOD 8, HUNT_DATA_LIMIT 16." % fill
 
 
+def trim_after_lock(channels, config, margin=400):
+    """End every channel of a case a margin after the last channel locks."""
+    last_lock = 0
+    for channel in channels:
+        trace = run_channel(channel.lines, config).aligner.trace
+        last_lock = max([last_lock] + [entry[2] for entry in trace if entry[0] == "lock"])
+    for channel in channels:
+        channel.lines = channel.lines[:last_lock + margin]
+
+
 def case_lock(name, offsets):
     limit = 4600
     channels = []
@@ -141,15 +158,7 @@ def case_lock(name, offsets):
             steady_plans(name, channel, limit),
             lead_groups=lead_for(offset, 64), note="idle line, then frames"))
     writes = config_writes(hunt_data_limit=16)
-
-    # end the case 400 lines after the last channel locks
-    config = registers.ChannelConfig().apply(writes)
-    last_lock = 0
-    for channel in channels:
-        trace = run_channel(channel.lines, config).aligner.trace
-        last_lock = max([last_lock] + [entry[2] for entry in trace if entry[0] == "lock"])
-    for channel in channels:
-        channel.lines = channel.lines[:last_lock + 400]
+    trim_after_lock(channels, registers.ChannelConfig().apply(writes))
     return channels, writes, "HUNT_DATA_LIMIT 16, LOCK_GOOD 64."
 
 
@@ -165,6 +174,53 @@ def case_odd(offsets=(1, 3, 257, 511)):
             lead_groups=4, note="frames on an odd bit, Cm 15,200", clean=False))
     writes = config_writes(hunt_data_limit=16)
     return channels, writes, "HUNT_DATA_LIMIT 16."
+
+
+ALLDATA_FRAME = 9600
+ALLDATA_ENTRY = 20
+
+
+def case_alldata(fill_byte=0xAA):
+    name = "alldata"
+    limit = 12000
+    frames = 16 * limit // ALLDATA_FRAME + 4
+
+    def long_frames(count):
+        def fill(traffic):
+            for _ in range(count):
+                traffic.frame(length=ALLDATA_FRAME, fill_byte=fill_byte)
+                traffic.gap()
+        return fill
+
+    def long_frame_then_idles(traffic):
+        traffic.frame(length=ALLDATA_FRAME, fill_byte=fill_byte)
+        traffic.idles(8 * 900)
+
+    payload = "random bytes" if fill_byte is None else "0x%02X" % fill_byte
+
+    # false offset, traffic, aligner defects the channel must expose
+    setups = [
+        (508, long_frames(frames), ("data_counts", "no_data_limit"),
+         "9,600-byte frames of %s throughout" % payload),
+        (500, long_frames(frames), ("data_counts", "no_data_limit"),
+         "9,600-byte frames of %s throughout" % payload),
+        (4, long_frames(1), ("data_counts",),
+         "one 9,600-byte frame of %s, then random frames" % payload),
+        (260, long_frame_then_idles, ("data_counts", "no_data_limit"),
+         "one 9,600-byte frame of %s, an idle line, then random frames" % payload),
+    ]
+    channels = []
+    for channel, (false_offset, fill, catches, note) in enumerate(setups):
+        skip = ALLDATA_ENTRY * BLOCK_BITS + false_offset
+        built = build(name, channel, BLOCK_BITS - false_offset, limit, fill,
+                      steady_plans(name, channel, limit), note=note, skip_bits=skip)
+        built.catches = catches
+        channels.append(built)
+    writes = config_writes(lock_good=8)
+
+    # leave room for at least one whole frame after the last lock
+    trim_after_lock(channels, registers.ChannelConfig().apply(writes), margin=1300)
+    return channels, writes, "LOCK_GOOD 8, HUNT_DATA_LIMIT 160 (default)."
 
 
 def errors_flag_header(traffic):
@@ -390,6 +446,7 @@ CASES = {
     "store": case_store,
     "gmp": case_gmp,
     "row": case_row,
+    "alldata": case_alldata,
 }
 
 
@@ -400,16 +457,37 @@ def contiguous_in(emitted, blocks):
     if len(emitted) < 64:
         return False
     tail = emitted[-64:]
-    for end in range(len(blocks), 63, -1):
-        if blocks[end - 64:end] == tail:
-            return end >= len(emitted) and blocks[end - len(emitted):end] == emitted
+
+    # try every match of the tail, because long frames of one byte repeat
+    for end in range(len(blocks), len(emitted) - 1, -1):
+        if blocks[end - 64:end] == tail and blocks[end - len(emitted):end] == emitted:
+            return True
     return False
 
 
-def check_channel(case, channel):
-    result = channel.result
+def block_phase(channel, position):
+    """Bits from the last true block boundary at or before a stream position."""
+    start = channel.origin
+    traffic = channel.traffic
+    for group in range(traffic.group_count()):
+        following = start + BLOCK_BITS + traffic.inserts.get(group, 0)
+        if following > position:
+            break
+        start = following
+    return position - start
+
+
+def false_locks(channel, result):
+    return ["locked %d bits past a block boundary at line %d" % (block_phase(channel, position), line)
+            for kind, position, line in result.aligner.trace
+            if kind == "lock" and block_phase(channel, position) != 0]
+
+
+def check_channel(case, channel, result=None):
+    if result is None:
+        result = channel.result
     counters = result.counters
-    problems = []
+    problems = false_locks(channel, result)
     if channel.clean and not contiguous_in(result.emitted, channel.traffic.blocks):
         problems.append("emitted blocks are not a run of the sent blocks")
     if case != "odd":
@@ -429,6 +507,17 @@ def check_channel(case, channel):
     if result.aligner.skip_next and result.aligner.slips == 256:
         problems.append("a hunt timeout is pending at the end of traffic")
     return problems
+
+
+def fault_signs(channel, result, faulty):
+    """False locks of a faulty aligner, and what it changes for the testbench."""
+    names = registers.COUNTERS + ["LOCKED", "emitted blocks"]
+    changes = ["%s %d instead of %d" % (name, got, wanted)
+               for name, got, wanted in zip(names, faulty.expect_values(), result.expect_values())
+               if got != wanted]
+    if not changes and faulty.emitted != result.emitted:
+        changes.append("other emitted blocks")
+    return false_locks(channel, faulty), changes
 
 
 # file output
@@ -489,11 +578,15 @@ def main():
     parser.add_argument("--out", default=os.path.join(REPOSITORY, "tests", "cases"))
     parser.add_argument("--bad", action="store_true",
                         help="corrupt the inputs to show that the checks fail; writes no files")
+    parser.add_argument("--defect", choices=[name for name in DEFECTS if name],
+                        help="model an aligner with this fault; writes no files")
     arguments = parser.parse_args()
     if arguments.bad:
         global LATENCY_LIMIT
         LATENCY_LIMIT = 10
         CASES["odd"] = lambda: case_odd(offsets=(0, 2, 256, 510))
+        CASES["alldata"] = lambda: case_alldata(fill_byte=None)
+    writing = not (arguments.bad or arguments.defect)
 
     failed = False
     for case in arguments.cases or list(CASES):
@@ -508,10 +601,11 @@ def main():
             channel.fill = config.fill
             if arguments.bad:
                 channel.lines = corrupt(channel.lines)
-            channel.result = run_channel(channel.lines, config)
+            channel.result = run_channel(channel.lines, config, defect=arguments.defect)
 
             # the window phase after lock must not change any result
-            other = run_channel(channel.lines, other_config, window_from_lock_block=True)
+            other = run_channel(channel.lines, other_config, window_from_lock_block=True,
+                                defect=arguments.defect)
             if other.expect_values() != channel.result.expect_values() or other.emitted != channel.result.emitted:
                 print("  ch%d: result depends on the lock window phase" % channel.name)
                 failed = True
@@ -519,7 +613,19 @@ def main():
             for problem in check_channel(case, channel):
                 print("  ch%d: %s" % (channel.name, problem))
                 failed = True
-        if not arguments.bad:
+
+            # the case must expose an aligner with each of these faults
+            for defect in () if arguments.defect else channel.catches:
+                faulty = run_channel(channel.lines, config, defect=defect)
+                locks, changes = fault_signs(channel, channel.result, faulty)
+
+                # counting all-data blocks must show as a false lock, not only as a late one
+                problems = locks if defect == "data_counts" else locks + changes
+                verdict = "exposed: " + "; ".join(problems[:3]) if problems else "NOT exposed"
+                print("  ch%d with %s: %s" % (channel.name, DEFECTS[defect], verdict), flush=True)
+                if not problems:
+                    failed = True
+        if writing:
             write_case(os.path.join(arguments.out, case), channels, writes)
         print("  config: %s" % config_note, flush=True)
     if failed:

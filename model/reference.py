@@ -318,14 +318,24 @@ class StreamChecker:
             self.frame.extend(block_bytes(block, 8))
 
 
+# aligner faults that the alldata case must expose
+DEFECTS = {
+    None: "as specified",
+    "data_counts": "all-data blocks count toward lock",
+    "no_data_limit": "HUNT_DATA_LIMIT ignored",
+}
+
+
 class BlockAligner:
     """Hunt and lock over the packed stream, with transcoder and checker behind it."""
 
-    def __init__(self, config, counters, window_from_lock_block=False):
+    def __init__(self, config, counters, window_from_lock_block=False, defect=None):
+        assert defect in DEFECTS
         self.config = config
         self.counters = counters
         self.checker = StreamChecker(counters)
         self.window_from_lock_block = window_from_lock_block
+        self.defect = defect
         self.locked = False
         self.good = 0
         self.neutral = 0
@@ -354,6 +364,8 @@ class BlockAligner:
     def hunt(self, decoded, line, position):
         counts = (decoded.has_control and decoded.header_ok
                   and decoded.types_ok and decoded.sequence_ok)
+        if self.defect == "data_counts" and decoded.flag_ok and not decoded.has_control:
+            counts = True
         if counts:
             self.good += 1
             self.neutral = 0
@@ -369,7 +381,7 @@ class BlockAligner:
             self.fail()
         else:
             self.neutral += 1
-            if self.neutral >= self.config.hunt_data_limit:
+            if self.neutral >= self.config.hunt_data_limit and self.defect != "no_data_limit":
                 self.fail()
 
     def judge_in_lock(self, decoded, line, position):
@@ -457,12 +469,12 @@ class ChannelResult:
         return self.counters.values_in_order() + [int(self.locked), len(self.emitted)]
 
 
-def run_channel(lines, config=None, window_from_lock_block=False):
+def run_channel(lines, config=None, window_from_lock_block=False, defect=None):
     """Model one channel over rx lines of (valid, frame_start, cm, data)."""
     if config is None:
         config = ChannelConfig()
     counters = Counters()
     demapper = Demapper(config, counters).run(lines)
-    aligner = BlockAligner(config, counters, window_from_lock_block)
+    aligner = BlockAligner(config, counters, window_from_lock_block, defect)
     aligner.run(demapper.packed, demapper.byte_lines)
     return ChannelResult(demapper, aligner, counters)

@@ -140,6 +140,41 @@ def test_lock(bad):
            [("lock", 2 + 65 * BLOCK_BITS)])
 
 
+# 0xAA data rows read as legal all-data blocks at every even offset
+def test_alldata(bad):
+    print("all-data blocks of 0xAA", flush=True)
+    fill_byte = 0x55 if bad else 0xAA
+    row = int.from_bytes(bytes([fill_byte]) * 8, "little")
+    value = encode_block([reference.data_block(row)] * 8)
+    count = 200
+    stream = 0
+    for k in range(count):
+        stream |= value << (BLOCK_BITS * k)
+
+    # decode one block at each even offset
+    neutral = 0
+    for offset in range(0, BLOCK_BITS, 2):
+        decoded = decode_block((stream >> offset) & reference.BLOCK_MASK)
+        if decoded.flag_ok and not decoded.has_control:
+            neutral += 1
+    expect("even offsets that read eight data rows", neutral, BLOCK_BITS // 2)
+
+    # 100 bits off: HUNT_DATA_LIMIT blocks, one slip, then neutral to the end
+    size = (BLOCK_BITS * count - 100) // 8
+    packed = ((stream >> 100) & ((1 << 8 * size) - 1)).to_bytes(size, "little")
+    config = registers.ChannelConfig()
+    aligner = reference.BlockAligner(config, Counters())
+    aligner.run(packed, [0] * len(packed))
+    expect("slips after %d neutral blocks" % config.hunt_data_limit, aligner.slips, 1)
+    expect("neutral blocks after the slip", aligner.neutral, len(aligner.reads) - config.hunt_data_limit - 1)
+
+    # an aligner that counts all-data blocks locks at the false offset
+    aligner = reference.BlockAligner(config, Counters(), defect="data_counts")
+    aligner.run(packed, [0] * len(packed))
+    expect("false lock when all-data blocks count", [entry[:2] for entry in aligner.trace],
+           [("lock", (config.lock_good - 1) * BLOCK_BITS)])
+
+
 # register map, holding register and absent channels
 def test_registers(bad):
     print("register map", flush=True)
@@ -165,7 +200,7 @@ def test_registers(bad):
 
 
 TESTS = {"gmp": test_gmp, "crc": test_crc, "cb_type": test_cb_type, "lock": test_lock,
-         "registers": test_registers}
+         "alldata": test_alldata, "registers": test_registers}
 
 
 def main():

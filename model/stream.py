@@ -43,15 +43,18 @@ class BlockTraffic:
     def ordered_set(self):
         self.blocks.append(ORDERED_SET_BLOCK)
 
-    def frame_payload(self, length):
-        body = bytes(self.rng.getrandbits(8) for _ in range(length - 4))
+    def frame_payload(self, length, fill_byte=None):
+        if fill_byte is None:
+            body = bytes(self.rng.getrandbits(8) for _ in range(length - 4))
+        else:
+            body = bytes([fill_byte]) * (length - 4)
         return append_fcs(body)
 
-    def frame(self, length=None, fcs_ok=True, corrupt_byte=False, end="terminate"):
+    def frame(self, length=None, fcs_ok=True, corrupt_byte=False, end="terminate", fill_byte=None):
         """Append one frame; return the index range of its data blocks."""
         if length is None:
             length = self.rng.randint(64, 1518)
-        frame = bytearray(self.frame_payload(length))
+        frame = bytearray(self.frame_payload(length, fill_byte))
         if not fcs_ok:
             frame[-1] ^= 0x01 << self.rng.randrange(8)
         if corrupt_byte:
@@ -147,6 +150,13 @@ class BlockTraffic:
             accumulator >>= 8
             count -= 8
         return bytes(out)
+
+    def packed_stream_inside(self, skip_bits):
+        """Bytes of the packed stream that begins skip_bits into the first block."""
+        whole = self.packed_stream(0)
+        count = (8 * len(whole) - skip_bits) // 8
+        value = int.from_bytes(whole, "little") >> skip_bits
+        return (value & ((1 << 8 * count) - 1)).to_bytes(count, "little")
 
 
 def set_row_field(value, row, shift, width, field):
