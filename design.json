@@ -62,7 +62,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=latency",
+      "+test=lock",
+      "+test=store",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=counters",
+      "+test=disable",
+      "+test=gmp",
+      "+test=row"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,13 +1,15 @@
 #!/bin/sh
-# Channel-count test at NUM_CHANNELS = 2 and 3
+# Channel-count test at NUM_CHANNELS = 2 and 4
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/tb
+build="${SIM_BUILD:-build/tb}"
+mkdir -p "$build"
 
+# The top-level bench runs the default size, so this test takes the other two
 status=0
-for channels in 2 3; do
+for channels in 2 4; do
     echo "run_channels: NUM_CHANNELS = $channels"
-    log="build/tb/channels_$channels.log"
+    log="$build/channels_$channels.log"
 
     # Run the channel-count bench in the simulator
     make -s -f tools/sim.mk sim-channels CHANNELS="$channels" > "$log" 2>&1
