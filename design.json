@@ -72,7 +72,8 @@
       "+test=counters",
       "+test=disable",
       "+test=gmp",
-      "+test=row"
+      "+test=row",
+      "+test=alldata"
     ]
   },
   "spec": "doc/specification.rst",
