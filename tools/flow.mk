@@ -14,3 +14,38 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 
 # Placed timing, DEF and figures from the layout database
 PLACE_REPORT_COMMAND = $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_place.tcl
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses inputs in its working folder, so they go one folder below it, the synthesis stages too.
+# Without those stages as hints it found no relation between the registers in 10 minutes. The scan outputs are
+# compared in no mode here, so they leave the reference and a copy of the netlist, and scan_en is held at 0.
+EQUIV_TOOL := /usr/local/bin/eqcheck
+EQUIV_LIBS = $(foreach flavour,LVT SLVT RVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+EQUIV_REFERENCE_COMMAND = $(SYNTH_TOOL) ref --top dinant_dmp $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
+	--threads $(THREADS) --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES)
+EQUIV_NETLIST_COMMAND = sed -e '/^    scan_out,$$/d' -e 's/^ output \[31:0\] scan_out;$$/ wire [31:0] scan_out;/'
+comma := ,
+EQUIV_LIB_LIST = $(subst $() ,$(comma) ,$(strip $(EQUIV_LIBS)))
+define EQUIV_JOB
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/placed.v', 'inputs/reference.v.boxes']
+verilog_design1_top: 'dinant_dmp'
+verilog_design2_top: 'dinant_dmp'
+liberty_files: [$(EQUIV_LIB_LIST)]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [clk_core, clk_reg]
+control_rule: off
+constants: {scan_en: 0}
+hints: ['inputs/stages']
+threads: $(THREADS)
+budget_wall_s: $(EQUIV_WALL_S)
+report_json: report.json
+log_file: eqcheck.log
+endef
+export EQUIV_JOB
+EQUIV_WALL_S := 1800
+EQUIV_COMMAND = cd $(EQUIV_DIR) && printf '%s\n' "$$EQUIV_JOB" > job.yaml && $(EQUIV_TOOL) --config job.yaml

@@ -35,8 +35,8 @@ read_rtl -top dinant_dmp $rtl_files
 set_thread_count 8
 read_sdc -read_dir constraints -read_dir /opt/signoff constraints/func.sdc
 
-# Build
-synthesize
+# Build, keeping the inner stages as hints for the equivalence check
+synthesize -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/dinant_dmp.v
 
 # Report
