@@ -10,14 +10,18 @@ SYNTH_DIR := $(BUILD)/synth
 ORFS_DIR := $(BUILD)/orfs
 RESULTS := $(ORFS_DIR)/results/asap7/dinant_dmp/base
 PLACED_DIR := $(BUILD)/placed
+EQUIV_DIR := $(BUILD)/equiv
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SYNTH_VT ?= L SL
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# Keep RVT out of placement
+# The timing-driven placer's sizing moved most cells to RVT on slack estimated before the scan chains are
+# stitched, which cost 82 ps of worst slack at placement. RVT stays loaded for a swap by slack after routing.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
 
 include tools/flow.mk
 
-.PHONY: all flow synth floorplan place report check clean FORCE
+.PHONY: all flow synth floorplan place report check equiv early-signoff ci-flow clean FORCE
 all: flow
 flow: check
 
@@ -33,11 +37,12 @@ endef
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/interfaces.sdc
 FLOORPLAN_INPUTS := $(SYNTH_DIR)/dinant_dmp.v flow/config.mk tools/flow.mk constraints/func.sdc constraints/interfaces.sdc \
 	flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS := $(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl
+PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl
 REPORT_INPUTS := $(RESULTS)/3_place.odb flow/report_place.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 
 $(BUILD)/stamps/synth: stamp_settings = $(SYNTH_VT)
 $(BUILD)/stamps/floorplan: stamp_settings = $(FLOW_DONT_USE) $(THREADS)
+$(BUILD)/stamps/place: stamp_settings = $(FLOW_DONT_USE) $(THREADS)
 $(BUILD)/stamps/synth: $(SYNTH_INPUTS) FORCE
 	$(content_stamp)
 $(BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS) FORCE
@@ -66,7 +71,7 @@ $(SYNTH_DIR)/dinant_dmp.v: $(BUILD)/stamps/synth
 floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(BUILD)/stamps/floorplan $(SYNTH_DIR)/dinant_dmp.v
 	@mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_*
 	cp $(SYNTH_DIR)/dinant_dmp.v $(RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_MAKE) -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc floorplan
@@ -93,6 +98,43 @@ $(PLACED_DIR)/dinant_dmp.def: $(BUILD)/stamps/report
 # Floorplan and scan targets
 check: $(PLACED_DIR)/dinant_dmp.def
 	python3 scripts/check_floorplan.py --def $(PLACED_DIR)/dinant_dmp.def --config flow/config.mk
+
+# Equivalence of the placed netlist with scan against the RTL
+equiv: $(PLACED_DIR)/dinant_dmp.def
+	@echo "equivalence: writing the reference from $(words $(RTL_FILES)) RTL files"
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	$(EQUIV_REFERENCE_COMMAND) > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; false)
+	@echo "equivalence: copying the placed netlist without scan_out"
+	$(EQUIV_NETLIST_COMMAND) $(PLACED_DIR)/dinant_dmp.v > $(EQUIV_DIR)/inputs/placed.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	@if sed -n '1,/;/p' $(EQUIV_DIR)/inputs/placed.v | grep -q scan_out || ! grep -q '^ wire \[31:0\] scan_out;' $(EQUIV_DIR)/inputs/placed.v; then \
+		echo "equivalence: scan_out was not taken off the netlist copy"; false; fi
+	@echo "equivalence: proving the placed netlist equal to the RTL"
+	start=$$(date +%s); status=0; { $(EQUIV_COMMAND); } > $(CURDIR)/$(EQUIV_DIR)/run.log 2>&1 || status=$$?; cd $(CURDIR); \
+		tail -5 $(EQUIV_DIR)/run.log; echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; test $$status -eq 0
+
+# Early sign-off of the placed layout's constraints and taps
+EARLY_DIR := $(BUILD)/signoff_early
+early-signoff: $(PLACED_DIR)/dinant_dmp.def
+	signoff run signoff/dinant_dmp.toml --early $(PLACED_DIR)/dinant_dmp.def --out $(EARLY_DIR) > $(EARLY_DIR).log 2>&1 \
+		|| (cat $(EARLY_DIR).log; false)
+	@cat $(EARLY_DIR).log
+	@if grep -q "^FAIL" $(EARLY_DIR).log || ! tail -1 $(EARLY_DIR).log | grep -q "^SIGNOFF PARTIAL"; then \
+		echo "early sign-off: failed"; false; fi
+
+# Flow for CI, from a clean build folder
+# Each step runs in its own make call so that its progress and failure show by name.
+CI_STEPS := synth floorplan place report early-signoff check equiv
+ci-flow:
+	@echo "ci-flow: removing $(BUILD)"
+	rm -rf $(BUILD)
+	@start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+		echo "ci-flow: $$step started at $$(( $$(date +%s) - start )) s"; \
+		$(MAKE) --no-print-directory $$step || { echo "ci-flow: $$step failed"; exit 1; }; \
+	done; \
+	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
 
 clean:
 	rm -rf $(BUILD)

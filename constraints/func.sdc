@@ -16,5 +16,7 @@ source constraints/interfaces.sdc
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Scan inputs
-# With scan_en held at 0 the scan flip-flops take their data inputs, so nothing from scan_in is sampled.
-set_false_path -from [get_ports {scan_in[*]}]
+# With scan_en held at 0 the scan flip-flops take their data inputs, so nothing from scan_in is sampled. The pins
+# are held rather than cut, because the library times SI whatever SE holds and a cut leaves each chain's first SI
+# pin as an unconstrained endpoint.
+set_case_analysis 0 [get_ports {scan_in[*]}]

@@ -10,7 +10,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # Libraries and corners
 # LVT gives the flip-flops, clock buffers and fill, SLVT the critical paths. RVT is loaded for a swap by slack
-# after routing, where it saves leakage.
+# after routing, where it saves leakage, and the Makefile bars it until then.
 export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast

@@ -68,26 +68,58 @@ initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $die_width $di
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(MAKE_TRACKS)
 
-# Cut the core into a south strip and one band per channel, channel 0 north
+# Count the slices built and the tributaries of the port list
+set built {}
+foreach inst [$block getInsts] {
+    set slice [slice_of [$inst getName]]
+    if {$slice >= 0 && $slice ni $built} {
+        lappend built $slice
+    }
+}
+set built [lsort -integer $built]
+set channels [llength $built]
+if {$channels == 0 || [lindex $built end] != $channels - 1} {
+    error "floorplan: slices $built are not numbered from 0"
+}
+set ports [lmap bterm [$block getBTerms] {$bterm getName}]
+set tributaries [llength [lsearch -all $ports {rx_valid\[*}]]
+set rx_pins [llength [lsearch -all $ports {rx_*}]]
+puts "floorplan: $channels slices built of $tributaries tributaries"
+
+# Size a pin group for each tributary without a slice
+# Its rx and tx pins keep their edges and order below the last band, so the pin order does not change with the
+# slice count. The group holds one tributary's west pins at 2.5 M4 tracks each, plus the 1 um margins of a band.
+set absent [expr {$tributaries - $channels}]
+set track [expr {double([[$tech findLayer M4] getPitchY]) / $dbu}]
+set group_rows [expr {$absent ? int(ceil(($rx_pins / $tributaries * 2.5 * $track + 2.0) / $row_height)) : 0}]
+
+# Cut the core into a south strip, the spare pin groups and one band per slice, channel 0 north
 # The strip gets the shared logic's share of the core, but no less than 40 rows for the south pins.
-set channels 4
 set strip_rows [expr {max(40, int(ceil($rows * $shared_area / $cell_area)))}]
-set band_rows [expr {($rows - $strip_rows) / $channels}]
-set strip_rows [expr {$rows - $channels * $band_rows}]
+set band_rows [expr {($rows - $strip_rows - $absent * $group_rows) / $channels}]
+set strip_rows [expr {$rows - $channels * $band_rows - $absent * $group_rows}]
 set core [$block getCoreArea]
 set left [$core xMin]
 set right [$core xMax]
 set row_dbu [$site getHeight]
-puts [format "floorplan: strip %.2f um, bands %.2f um" [expr {$strip_rows * $row_height}] [expr {$band_rows * $row_height}]]
+puts [format "floorplan: strip %.2f um, bands %.2f um, pin groups %.2f um" [expr {$strip_rows * $row_height}] \
+    [expr {$band_rows * $row_height}] [expr {$group_rows * $row_height}]]
 
-# Mark each channel's band
-# The bands hold no groups, because the placer keeps every cell outside a group, port and repair buffers too,
+# Mark each channel's band and each spare pin group
+# The regions hold no groups, because the placer keeps every cell outside a group, port and repair buffers too,
 # out of its region. The pins and macros of each band draw its logic there.
-for {set channel 0} {$channel < $channels} {incr channel} {
-    set top [expr {[$core yMax] - $channel * $band_rows * $row_dbu}]
-    set bottom [expr {$top - $band_rows * $row_dbu}]
-    set region [odb::dbRegion_create $block band_$channel]
+set top [$core yMax]
+for {set channel 0} {$channel < $tributaries} {incr channel} {
+    if {$channel < $channels} {
+        set name band_$channel
+        set bottom [expr {$top - $band_rows * $row_dbu}]
+    } else {
+        set name pins_$channel
+        set bottom [expr {$top - $group_rows * $row_dbu}]
+    }
+    set region [odb::dbRegion_create $block $name]
     $region setRegionType SUGGESTED
     odb::dbBox_create $region $left $bottom $right $top
-    puts [format "floorplan: band %d from y %.2f to %.2f um" $channel [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
+    puts [format "floorplan: %s from y %.2f to %.2f um" $name [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}]]
+    set top $bottom
 }

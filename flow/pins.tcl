@@ -5,9 +5,13 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_top [expr {double([$die yMax]) / $dbu}]
 
-# Return the span of a band in microns, less a margin at each end
-proc band_span {block dbu channel} {
-    set box [lindex [[$block findRegion band_$channel] getBoundaries] 0]
+# Return the span of a band or spare pin group in microns, less a margin at each end
+proc channel_span {block dbu channel} {
+    set region [$block findRegion band_$channel]
+    if {$region eq "NULL"} {
+        set region [$block findRegion pins_$channel]
+    }
+    set box [lindex [$region getBoundaries] 0]
     set margin 1.0
     list [expr {double([$box yMin]) / $dbu + $margin}] [expr {double([$box yMax]) / $dbu - $margin}]
 }
@@ -24,9 +28,10 @@ proc channel_bits {bus width channel} {
 # Fix the core clock at the north-west corner
 place_pin -pin_name clk_core -layer M4 -location [list 0 [expr {$die_top - 2.0}]] -force_to_die_boundary
 
-# Keep framer pins on the west and analyzer pins on the east, each channel in its band
-for {set channel 0} {$channel < 4} {incr channel} {
-    lassign [band_span $block $dbu $channel] low high
+# Keep framer pins on the west and analyzer pins on the east, each channel in its band or pin group
+set tributaries [llength [get_ports {rx_valid[*]}]]
+for {set channel 0} {$channel < $tributaries} {incr channel} {
+    lassign [channel_span $block $dbu $channel] low high
     set framer [concat [channel_bits rx_data 128 $channel] [channel_bits rx_valid 1 $channel] \
         [channel_bits rx_frame_start 1 $channel] [channel_bits rx_cm 14 $channel]]
     set_io_pin_constraint -pin_names $framer -region left:$low-$high

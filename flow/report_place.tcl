@@ -9,14 +9,32 @@ define_corners slow fast
 foreach corner {slow fast} {
     set speed [dict get {slow SS fast FF} $corner]
     foreach flavour {LVT SLVT RVT} {
-        foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${speed}_nldm_*.lib*] {
+        foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavour}_${speed}_nldm_2\[12\]*.lib*] {
             read_liberty -corner $corner $file
         }
     }
     read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
 }
 read_db $::env(PLACED_DB)
+
+# Record each object query in the constraints that matches nothing
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+set unmatched {}
+foreach query $queries {
+    rename $query sdc_$query
+    proc $query {args} [string map [list QUERY $query] {
+        set found [sdc_QUERY {*}$args]
+        if {![llength $found]} {
+            lappend ::unmatched "QUERY $args"
+        }
+        return $found
+    }]
+}
 read_sdc constraints/$mode.sdc
+foreach query $queries {
+    rename $query {}
+    rename sdc_$query $query
+}
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
@@ -33,12 +51,47 @@ foreach {corner delay} {slow max fast min} {
             [get_full_name [get_property $path endpoint]] [get_property $path slack]]
     }
 }
+
+# Check every endpoint for a timing constraint
+# The reset pins are asynchronous and have no input delay, so the timer lists their synchronizers' first stages
+# as unconstrained although a set_max_delay bounds them. Only an endpoint with no timed path at all counts.
+check_setup -verbose -unconstrained_endpoints > $placed_dir/${mode}_check_setup.rpt
+set listed {}
+set reading 0
+foreach line [split [read [set stream [open $placed_dir/${mode}_check_setup.rpt]]] \n] {
+    if {[string match "Warning:*" $line]} {
+        set reading [string match "*unconstrained endpoints*" $line]
+    } elseif {$reading && [string match "  *" $line]} {
+        lappend listed [string trim $line]
+    }
+}
+close $stream
+set unconstrained {}
+foreach name $listed {
+    set target [expr {[string first / $name] >= 0 ? [get_pins $name] : [get_ports $name]}]
+    if {![llength [find_timing_paths -to $target -path_delay max]]} {
+        lappend unconstrained $name
+    }
+}
+puts $summary [format "%s constraints: %d queries match nothing, %d endpoints unconstrained, %d bounded by set_max_delay alone" \
+    $mode [llength $unmatched] [llength $unconstrained] [expr {[llength $listed] - [llength $unconstrained]}]]
+foreach item [concat $unmatched $unconstrained] {
+    puts $summary "  $item"
+}
 close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $placed_dir/${mode}_electrical.rpt
 report_design_area
 
-# Write the placed layout once, from the functional run
+# Write the placed layout and netlist once, from the functional run
+# The taps have no signal pins, so they stay out of the netlist.
 if {$mode eq "func"} {
     write_def $placed_dir/dinant_dmp.def
+    write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $placed_dir/dinant_dmp.v
     file copy -force [file dirname $::env(PLACED_DB)]/scan_chains.txt $placed_dir/scan_chains.txt
+}
+
+# Fail on a constraint gap, once all is written
+if {[llength $unmatched] || [llength $unconstrained]} {
+    puts "report: $mode constraints have gaps, listed in summary_$mode.txt"
+    exit 1
 }

@@ -22,6 +22,7 @@ REGISTER_CHAIN = 31
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
 MACRO = "fakeregfile_128x64"
+MACROS_PER_SLICE = 8
 
 failures = []
 
@@ -204,7 +205,10 @@ def check_macros(design, sizes):
         for macro, box in boxes.items():
             if x < box[2] + halo and x + cell_width > box[0] - halo and y < box[3] + halo and y + cell_height > box[1] - halo:
                 keepout.append(f"{name} lies in the halo of {macro}")
-    report(f"{len(macros)} macros on the placement grid", grid + ([] if len(macros) == 32 else [f"{len(macros)} macros, expected 32"]))
+    bands = [name for name in design["regions"] if name.startswith("band_")]
+    expected = MACROS_PER_SLICE * len(bands)
+    count = [] if bands and len(macros) == expected else [f"{len(macros)} macros for {len(bands)} bands, expected {expected}"]
+    report(f"{len(macros)} macros on the placement grid", grid + count)
     report("macro halos and placement blockages", keepout)
 
     pairs = []
@@ -214,10 +218,10 @@ def check_macros(design, sizes):
     for index, names in sorted(by_slice.items()):
         names.sort(key=lambda text: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", text)])
         band = design["regions"].get(f"band_{index}")
-        if len(names) != 8 or band is None:
+        if len(names) != MACROS_PER_SLICE or band is None:
             pairs.append(f"slice {index}: {len(names)} macros, band {'found' if band else 'missing'}")
             continue
-        for bank in range(4):
+        for bank in range(MACROS_PER_SLICE // 2):
             west, east = names[2 * bank], names[2 * bank + 1]
             if west not in boxes or east not in boxes:
                 continue
@@ -235,18 +239,33 @@ def check_macros(design, sizes):
     report("bank pairs face each other along each band's north edge", pairs)
 
 
+def channel_spans(design):
+    """Return each tributary's span of the edges, from its band or spare pin group, and any faults in them."""
+    tributaries = sum(1 for name in design["pins"] if re.fullmatch(r"rx_valid\[\d+\]", name))
+    bands = {int(name[5:]): box for name, box in design["regions"].items() if re.fullmatch(r"band_\d+", name)}
+    groups = {int(name[5:]): box for name, box in design["regions"].items() if re.fullmatch(r"pins_\d+", name)}
+    problems = []
+    if not tributaries:
+        problems.append("no rx_valid pins in the DEF")
+    if not bands or sorted(bands) != list(range(len(bands))):
+        problems.append(f"bands found: {sorted(bands)}, expected 0 upwards")
+    if sorted(groups) != list(range(len(bands), tributaries)):
+        problems.append(f"spare pin groups found: {sorted(groups)}, expected {list(range(len(bands), tributaries))}")
+    spans = {**groups, **bands}
+    for channel in range(tributaries - 1):
+        if channel in spans and channel + 1 in spans and spans[channel][1] < spans[channel + 1][3]:
+            problems.append(f"channel {channel} is not north of channel {channel + 1}, or their spans overlap")
+    return spans, tributaries, problems
+
+
 def check_pins(design):
     """Check pin edges and channel order."""
     die = design["die"]
     units = design["units"]
     height = die[3] - die[1]
     sides = []
-    order = []
-    bands = {int(name.split("_")[1]): box for name, box in design["regions"].items() if name.startswith("band_")}
-    if sorted(bands) != [0, 1, 2, 3]:
-        order.append(f"bands found: {sorted(bands)}")
-    elif not all(bands[index][1] >= bands[index + 1][3] for index in range(3)):
-        order.append("band 0 is not the northmost, or the bands overlap")
+    spans, tributaries, order = channel_spans(design)
+    print(f"     {len([name for name in design['regions'] if name.startswith('band_')])} bands for {tributaries} tributaries")
     for name, (layer, location) in design["pins"].items():
         if name in ("VDD", "VSS"):
             continue
@@ -265,10 +284,14 @@ def check_pins(design):
         if name == "clk_core" and y < die[3] - 0.1 * height:
             sides.append(f"clk_core at y {y / units} is not at the north-west corner")
         channel = bus_channel(name)
-        if channel is not None and channel in bands and not bands[channel][1] <= y <= bands[channel][3]:
-            order.append(f"{name} at y {y / units} lies outside band {channel}")
+        if channel is None:
+            continue
+        if channel not in spans:
+            order.append(f"{name} belongs to channel {channel}, which has no band or pin group")
+        elif not spans[channel][1] <= y <= spans[channel][3]:
+            order.append(f"{name} at y {y / units} lies outside the span of channel {channel}")
     report("pin edges (framer west, analyzer east, register port and scan south, clock north-west)", sides)
-    report("framer and analyzer pins in channel order within their bands", order)
+    report("framer and analyzer pins in channel order within their bands and pin groups", order)
 
 
 def trace_chains(design, directions):
