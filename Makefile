@@ -21,7 +21,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* D
 
 include tools/flow.mk
 
-.PHONY: all flow synth floorplan place report check equiv early-signoff ci-flow clean FORCE
+.PHONY: all flow synth floorplan place report check equiv early-signoff ci-flow ci picture clean FORCE
 all: flow
 flow: check
 
@@ -135,6 +135,40 @@ ci-flow:
 		$(MAKE) --no-print-directory $$step || { echo "ci-flow: $$step failed"; exit 1; }; \
 	done; \
 	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
+
+# Small layout picture for the README
+picture: $(PLACED_DIR)/dinant_dmp.def
+	convert $(PLACED_DIR)/dinant_dmp.png -resize 320x -colors 32 PNG8:runs/placed.png
+
+# Scan shift and reset checks on the flow's netlists
+CHECKS_RESULTS := $(RESULTS)
+CHECKS_SYNTH_NETLIST := $(SYNTH_DIR)/dinant_dmp.v
+include tools/own_checks.mk
+
+# Everything CI runs, in order
+# The sign-off command judges the RTL, the bench and its mutants; the rest are the project's own steps.
+SIGNOFF_CI_DIR := build/signoff/ci
+ci:
+	mkdir -p build/signoff
+	@echo "ci: model self-test"
+	python3 model/selftest.py
+	@echo "ci: regenerating the test cases"
+	python3 model/make_cases.py > build/make_cases.log 2>&1 || (tail -20 build/make_cases.log; false)
+	git diff --exit-code --stat -- tests/cases
+	@echo "ci: documents"
+	for file in README.rst doc/*.rst runs/*.rst tests/cases/README.rst model/README.rst tools/README.rst; do \
+		python3 -m docutils --halt=2 --report=2 $$file /dev/null; done
+	@echo "ci: sign-off of the RTL, the bench and its mutants"
+	signoff run signoff/dinant_dmp.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR) > $(SIGNOFF_CI_DIR).log 2>&1 \
+		|| (cat $(SIGNOFF_CI_DIR).log; false)
+	@cat $(SIGNOFF_CI_DIR).log
+	@echo "ci: channel-count test"
+	tests/run_channels.sh
+	@echo "ci: flow"
+	$(MAKE) --no-print-directory ci-flow
+	@echo "ci: scan shift and reset checks"
+	$(MAKE) --no-print-directory scan-shift x-check
+	@echo "ci: passed"
 
 clean:
 	rm -rf $(BUILD)

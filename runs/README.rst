@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is a run that decided something. The records beside this table give
+the cause, the fix and the figures. Timing is at SS for setup and FF for hold,
+with ideal clocks until the clock tree exists. Overflow is the global-route
+overflow, DRC the router's violation count, and area the design area of cells
+and macros.
+
+==========================  ===========  ========  ========  ========  ========  =====  ==========
+Run                         Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
+                                                             (ps)                       (um2)
+==========================  ===========  ========  ========  ========  ========  =====  ==========
+first-synthesis (four)      synthesis    -114      n/a       n/a       n/a       n/a    25,151
+first-synthesis (three)     synthesis    -76       n/a       n/a       n/a       n/a    18,976
+placement-four-channels     placement    -28.8     -402.6    0.0       0         n/a    28,103
+placement-three-rvt         placement    -71.5     n/a       +0.1      n/a       n/a    n/a
+placement-three-channels    placement    +9.8      0         -10.3     n/a       n/a    21,140
+==========================  ===========  ========  ========  ========  ========  =====  ==========
+
+The picture ``placed.png`` is made from the placed layout by ``make picture``.
