@@ -5,6 +5,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS := 8
+# Installed flow, unless the environment names another
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD := build/flow
 SYNTH_DIR := $(BUILD)/synth
 ORFS_DIR := $(BUILD)/orfs
