@@ -8,7 +8,7 @@ and reported only faults that they could show with a failing case. Each fault
 below was fixed in the architecture, and the specification carries the fix.
 Testbench runs are named by their ``+test`` argument. ``run_channels`` is the
 project's own script that builds and runs the testbench with ``NUM_CHANNELS``
-of 2 and 3.
+of 2 and 4, the sizes that the testbench does not run.
 
 
 First review
@@ -34,7 +34,7 @@ First review
        every data byte is stored one edge after packing. A read of the row being
        written takes the register copy of the word being filled. The path is 11
        edges, with one spare.
-     - ``+test=latency``, ``+test=rowconflict``, ``+test=workload``
+     - ``+test=latency``, ``+test=row``, ``+test=workload``
    * - DR-2
      - high
      - The rows are not scrambled, so an idle line repeats one block. Its POS
@@ -123,11 +123,12 @@ First review
        placement
 
 
-Second review
-=============
+Later cases
+===========
 
-A second review of the architecture, with the fixes above, found four more
-cases.
+Four more cases were found later by reading the architecture, with the fixes
+above, against the requirements. Each was then run on the design as it
+stands, and each is handled as the table says.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +150,8 @@ cases.
        count toward lock. All-data blocks neither count nor fail, but
        HUNT_DATA_LIMIT of them in succession (160, more than the 150 blocks of
        a 9,600-byte frame) count as one failure.
-     - ``+test=lock``
+     - ``+test=alldata``, ``+test=lock``, and the model's own check that
+       shows the false lock when all-data blocks count
    * - DR-12
      - high
      - After a wait for a row conflict the next block was due three cycles
@@ -158,7 +160,7 @@ cases.
      - A register copy of the word being filled serves a read of the row
        written at that edge, so no read waits. The fill delay is exact, so due
        times keep the spacing of completion times, at least four cycles.
-     - ``+test=rowconflict``, ``+test=latency``
+     - ``+test=row``, ``+test=latency``
    * - DR-13
      - high
      - The GMP rule did not say whether byte j counts from 0 or 1. Counting
