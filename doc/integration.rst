@@ -57,19 +57,19 @@ The counts, layers and pitch are given in the specification.
    * - Side
      - Order
    * - West
-     - ``clk_core`` at the north end, then for each channel from 0 to 3, north
-       to south: ``rx_valid``, ``rx_frame_start``, ``rx_cm`` from bit 0, and
-       ``rx_data`` from bit 0.
+     - ``clk_core`` at the north end, then the framer pins of channels 0 to
+       3, north to south, each channel's within its own band or pin group.
    * - East
-     - For each channel from 0 to 3, north to south: ``tx_valid``,
-       ``tx_event`` from bit 0, and ``tx_data`` from bit 0.
+     - The analyzer pins of channels 0 to 3, north to south, each channel's
+       within its own band or pin group.
    * - South
-     - West to east: the register port (``reg_req``, ``reg_we``, ``reg_addr``,
-       ``reg_wdata``, ``reg_ack``, ``reg_rdata``), then ``clk_reg``,
-       ``rst_reg_n``, ``rst_core_n``, ``scan_en``, and the scan pins in chain
-       order with ``scan_in[k]`` beside ``scan_out[k]``.
+     - The register port, ``clk_reg``, both resets, ``scan_en`` and the scan
+       pins.
 
-With ``NUM_CHANNELS`` below 4 the port list stays the same. The pins of the
+Within a channel's span, and along the south edge, the pin placer orders the
+pins for short wires, so the positions of individual pins come from the
+layout's LEF and DEF, not from a fixed list. With ``NUM_CHANNELS`` below 4 the
+port list stays the same. The pins of the
 absent channels remain, their inputs are ignored and their outputs are 0, so you
 can tie the inputs to 0 and leave the outputs open.
 
@@ -158,8 +158,8 @@ Provisional items
 
 The following may change before the layout is frozen:
 
-* ``NUM_CHANNELS``, planned at 4. Trial synthesis may set it to 2 or 3, and the
-  pin list stays the same.
+* ``NUM_CHANNELS`` is 3, set from the first synthesis. The pin list stays the
+  same at any value.
 * The outline and the pin coordinates, which are fixed at RTL freeze from the
   synthesized area.
 * The insertion delay, the power and the IR drop, which are estimates until the

@@ -607,37 +607,52 @@ Outline
 -------
 
 The outline is a portrait rectangle, 1 wide by 1.6 high, at 58% utilization of
-the final layout. The core area is
+the final layout. The flow's floorplan script sizes it from the synthesized
+netlist:
 
-   A_core = (1.05 x (N_ff x a_ff + N_other x a_other) + N_macro x a_macro) / 0.58
+   A_core = (1.07 x (A_cells + A_scan) + A_macros) / 0.58
 
-with the estimate's figures:
+where 5% allows for the clock tree and repair and 2% for the tap cells. With
+the three-channel netlist of the first synthesis:
 
 ===================  ==========================================  ==============
 Term                 Basis                                       Value
 ===================  ==========================================  ==============
-N_ff x a_ff          20,000 scan flip-flops of 1.35 x 0.27 um    7,290 um2
-N_other x a_other    62,000 other cells of about 0.11 um2        6,820 um2
-1.05 x cells         5% for the clock tree and repair            14,816 um2
-N_macro x a_macro    32 macros of 8.36 x 33.6 um                 8,989 um2
-Final area           cells and macros                            23,804 um2
-A_core               at 58%                                      41,042 um2
+A_cells              synthesized standard cells                  12,356 um2
+A_scan               19,547 flip-flops swapped for scan twins    1,425 um2
+1.07 x cells         tree, repair and taps                       14,745 um2
+A_macros             24 macros of 8.36 x 33.6 um                 6,742 um2
+Final area           cells and macros                            21,487 um2
+A_core               at 58%                                      37,067 um2
 ===================  ==========================================  ==============
 
-Width W = sqrt(A_core / 1.6) = 160.2 um and height 1.6 W = 256.3 um, rounded to
-a core of 160 x 256 um (40,960 um2, 58.1%). The die adds 2.16 um (eight rows) on
-each side for pin access. These figures are provisional. The outline is fixed
-at RTL freeze from the synthesized area by the same formula, and the flow's
-floorplan script computes it from the netlist.
+Width W = sqrt(A_core / 1.6) and height 1.6 W, snapped to the site and row
+grid, give a core of 151.362 x 244.890 um (907 rows) and, with 2.16 um on each
+side for pin access, a die of 155.682 x 249.210 um (1.601). These figures are
+provisional until RTL freeze, when the outline is fixed by the same formula.
+The four-channel estimate of the architecture, 41,000 um2 of core, fell to
+these figures with the change to three channels.
 
 Bands and south strip
 ---------------------
 
 The core is cut into a south strip and one band per channel above it, channel 0
-at the north. The strip takes the common logic's share of the core, but at least
-24 rows (6.48 um). It holds the register port, the bus root, the reset
-synchronizers and the scan pins. The 256 um core is 948 rows, so each band is
-(948 - 24) / 4 = 231 rows, 62.4 um.
+at the north. The strip holds the register port, the bus root, the reset
+synchronizers and the scan pins, and takes 40 rows (10.80 um). Channel 3 is not
+built, but its 144 framer and 141 analyzer pins keep their place in tributary
+order, so a pin group of 72 rows (19.44 um, 2.5 M4 tracks a pin plus 1 um
+margins) lies between band 2 and the strip. The 907 rows of the core leave
+(907 - 40 - 72) / 3 = 265 rows, 71.55 um, for each band:
+
+=========  ====================
+Region     y in the die (um)
+=========  ====================
+Band 0     175.50 to 247.05
+Band 1     103.95 to 175.50
+Band 2     32.40 to 103.95
+Pins of 3  12.96 to 32.40
+Strip      2.16 to 12.96
+=========  ====================
 
 In a band the data flow west to east. The demapper sits at the west beside its
 framer pins, the checker and its output registers at the east beside the
@@ -658,11 +673,11 @@ channel. The channel holds that bank's 128 read-data capture registers (about
 =======================================  =====================================
 Dimension                                Value
 =======================================  =====================================
-Pair width                               2 x 8.36 + 6 = 22.72 um
-Gap between pairs                        2 um (1 um halo each side)
-Row width                                4 x 22.72 + 3 x 2 = 96.9 um
-Row position                             east end 10 um from the core edge
-Logic area under the row                 62.4 - 33.6 - 1 = 27.8 um high
+Pair width                               2 x 8.36 + 6.048 = 22.842 um
+Channel between the macros of a pair     6.048 um (28 sites)
+Gap between pairs                        3.996 um
+Row                                      from x = 38.07 um, 103.4 um long
+Logic area under the row                 71.55 - 33.6 - 1 = 36.9 um high
 =======================================  =====================================
 
 Tap cells in the 6 um channels must be placed by the floorplan script, because
@@ -677,23 +692,25 @@ and enters the bank channels from the south.
 Pins
 ----
 
-========  ============================================  =======  ======  =====
-Side      Pins                                          Count    Layer   Pitch
-========  ============================================  =======  ======  =====
-West      ``clk_core``, then per channel ``rx_valid``,  577      M4      0.384
-          ``rx_frame_start``, ``rx_cm``, ``rx_data``
-East      per channel ``tx_valid``, ``tx_event``,       564      M4      0.384
+========  ============================================  =======  ======
+Side      Pins                                          Count    Layer
+========  ============================================  =======  ======
+West      ``clk_core`` at the north end, then per       577      M4
+          channel ``rx_valid``, ``rx_frame_start``,
+          ``rx_cm``, ``rx_data``
+East      per channel ``tx_valid``, ``tx_event``,       564      M4
           ``tx_data``
-South     register port, ``clk_reg``, resets, scan      151      M5      0.960
-========  ============================================  =======  ======  =====
+South     register port, ``clk_reg``, resets, scan      151      M5
+========  ============================================  =======  ======
 
-Pitches are in um. A channel has 144 framer pins (128 + 1 + 1 + 14) and 141
-analyzer pins (132 + 1 + 8), all within its own band. The band allows
-62.4 / 144 = 0.433 um, nine M4 tracks of 48 nm, so the pins take eight tracks
-(0.384 um) and span 55 um of the 62.4 um, which keeps each channel's group
-clear of its neighbour. The south edge allows 160 / 151 = 1.06 um, and 20 M5
-tracks (0.96 um) span 144 um. M4 is horizontal and M5 vertical in the kit, so
-these are the layers that leave the west, east and south edges.
+A channel has 144 framer pins (128 + 1 + 1 + 14) and 141 analyzer pins
+(132 + 1 + 8), all within its own band or pin group, 1 um clear of each end.
+A band offers 69.55 um to 144 pins, 0.48 um or ten M4 tracks of 48 nm a pin,
+and channel 3's pin group 17.44 um, 2.5 tracks a pin. The pin placer spaces
+pins at least two tracks apart within those spans, in the order that keeps
+wires short. The south edge offers 151 um to 151 pins on M5. M4 is horizontal
+and M5 vertical in the kit, so these are the layers that leave the west, east
+and south edges.
 
 The order of the pins along each edge is given in the integration notes.
 
@@ -712,8 +729,9 @@ Clock tree
 
 ``clk_core`` enters at the north-west corner. A placed trunk of large buffers on
 M6 and M7, at double width and spacing, runs east from the pin to the die's
-vertical centre line, down it to the point midway between the four band taps,
-and splits twice, so that every tap lies about 315 um of wire from the pin. Each
+vertical centre line, down it to the middle band's tap, and splits there to
+the taps of the bands above and below, so that every tap lies about 150 to
+220 um of wire from the pin. Each
 band has one tap, in the middle of its logic area, and the tree builder makes
 only the leaf trees under the taps. Trunk buffers stand in the logic area, never
 over a macro.
@@ -731,8 +749,8 @@ Port registers                                 within 20 ps of the mean
                                                arrival
 =============================================  ===============================
 
-The trunk figure assumes seven stages of about 24 ps, each driving about 45 um
-of wire and the next buffer. The SRAM clock advance helps write hold and read setup and
+The trunk figure assumes up to seven stages of about 24 ps, each driving about
+30 to 45 um of wire and the next buffer. The SRAM clock advance helps write hold and read setup and
 costs only write setup, where the write bus has room. The SRAM clock pins are
 hung on the register tree after it is built, rather than on a tree of their
 own, so that their advance is set against the flip-flops beside them.
@@ -877,36 +895,37 @@ The estimate at SS (0.63 V, 1.475 GHz) is the macros' 3 mW each plus the logic:
 =================================================  ================  =======
 Part                                               Basis             mW
 =================================================  ================  =======
-Macros                                             32 x 3 mW         96
+Macros                                             24 x 3 mW         72
 Clock network, C V^2 f                             about 20 pF       12
-Flip-flop clock pins' internal energy              20,000 x 2 x      25
+Flip-flop clock pins' internal energy              19,547 x 2 x      24
                                                    0.42 fJ x f
 Data switching and cell internal, 0.15 toggles     164 pF            14
-Leakage at 100 C                                   82,000 cells      1
-Total                                                                148
+Leakage at 100 C                                   82,417 cells      1
+Total                                                                123
 =================================================  ================  =======
 
-The total draws about 235 mA. It is provisional until the power check reports
+The total draws about 195 mA. It is provisional until the power check reports
 the routed netlist on the workload run's activity. The static IR drop must stay
 within 3% on each rail, 18.9 mV of 0.63 V, at the workload's power.
 
 The M9 stripes feed the rails through via stacks. A rail between two stacks a
-distance L apart drops J R L^2 / 8, with about 1.5 uA/um of rail current
-(235 mA over 41,000 um2 and 0.27 um rows) and about 28 ohm/um for the M1 and M2
+distance L apart drops J R L^2 / 8, with about 1.4 uA/um of rail current
+(195 mA over 37,067 um2 and 0.27 um rows) and about 28 ohm/um for the M1 and M2
 rails together, so a stripe pitch near 20 um keeps the rail share near 2 mV.
 
 
 Cell mix
 ========
 
-SLVT cells may be at most 25% of the cells (about 20,500 of 82,000). They are
+SLVT cells may be at most 25% of the cells (about 20,600 of 82,417). They are
 kept for the pointer loop and the few other paths that placed timing shows
-short. The pointer loops of four slices are about 4,000 cells, 5% of the total.
+short. Placement of the three-channel netlist used 4.1% SLVT cells.
 
-Hold buffers must stay under 7% of the cell area (about 1,040 um2 of
-14,816 um2). The estimate is 3.8%: one ``HB1xp67_ASAP7_75t_L`` (0.058 um2) on
-each of the 4,608 macro data, mask, address and enable inputs (269 um2, 1.8%)
-and on a quarter of the 20,000 scan hops (292 um2, 2.0%).
+Hold buffers must stay under 7% of the cell area (about 965 um2 of the
+13,781 um2 of cells with scan). The estimate is 3.6%: one
+``HB1xp67_ASAP7_75t_L`` (0.058 um2) on each of the 3,504 macro data, mask,
+address and enable inputs (203 um2, 1.5%) and on a quarter of the 19,547 scan
+hops (283 um2, 2.1%).
 
 
 Provisional figures
