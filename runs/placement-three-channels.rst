@@ -21,6 +21,21 @@ shift setup at SS        not recorded        +624.9 ps
 Utilization              not recorded        57.1%
 =======================  ==================  ==================
 
+The placed report (``build/flow/placed/summary_func.txt``) gives:
+
+.. code-block:: text
+
+   func slow setup: worst slack 9.8 ps, total negative slack 0.0 ps
+     g_slice[0].u_slice.u_regs.req_addr[5]$_DFF_P_/QN             g_slice[0].u_slice.u_regs.rsp_rdata_south[6]$_SDFF_PP0_/D         9.8
+     g_slice[1].u_slice.u_regs.g_counter[5].u_counter.low[2]$_SDFFE_PP0P_/QN g_slice[1].u_slice.u_regs.g_counter[5].u_counter.carry$_SDFF_PP0_/D     13.5
+     g_slice[1].u_slice.u_regs.g_counter[4].u_counter.low[0]$_SDFFE_PP0P_/QN g_slice[1].u_slice.u_regs.g_counter[4].u_counter.carry$_SDFF_PP0_/D     20.0
+     g_slice[2].u_slice.u_regs.g_counter[2].u_counter.low[0]$_SDFFE_PP0P_/QN g_slice[2].u_slice.u_regs.g_counter[2].u_counter.carry$_SDFF_PP0_/D     24.9
+     g_slice[0].u_slice.u_regs.g_counter[4].u_counter.low[0]$_SDFFE_PP0P_/QN g_slice[0].u_slice.u_regs.g_counter[4].u_counter.carry$_SDFF_PP0_/D     25.3
+   func fast hold: worst slack -10.3 ps, total negative slack -503.7 ps
+     g_slice[0].u_slice.u_demapper.wr_data[113]$_DFF_P_/QN        g_slice[0].u_slice.u_store.g_bank[0].g_macro[1].u_ram.u_macro/wdata_in[49]    -10.3
+     g_slice[1].u_slice.u_demapper.wr_data[99]$_DFF_P_/QN         g_slice[1].u_slice.u_store.g_bank[0].g_macro[1].u_ram.u_macro/wdata_in[35]     -7.9
+     g_slice[0].u_slice.u_demapper.wr_data[1]$_DFF_P_/QN          g_slice[0].u_slice.u_store.g_bank[0].g_macro[0].u_ram.u_macro/wdata_in[1]     -7.5
+
 The worst setup paths now end in the slice registers' read-data mux and the
 carry register of the 48-bit counters, 9.8 to 25.3 ps of slack. Every hold miss
 runs from the demapper's write-data registers into the macros' ``wdata_in``
