@@ -433,5 +433,6 @@ Scan
 The 32 scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Chain 31 holds
 the ``clk_reg`` flip-flops and chains 0 to 30 the ``clk_core`` flip-flops. In
 shift mode both clocks run at 5 ns and ``scan_en`` is 1, which also opens every
-clock gate. In functional mode ``scan_en`` must be 0, and ``scan_out`` is not
+clock gate. In functional mode ``scan_en`` must be 0, and ``scan_out`` shows
+the last flip-flop of each chain, which carries no meaning there and is not
 timed.
