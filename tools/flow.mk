@@ -11,9 +11,22 @@ SYNTH_COMMAND = PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(SYNTH_VT)" $(SYNTH_TOOL)
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(ORFS_DIR) OPENROAD_EXE=$(LAYOUT_TOOL) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+# From the clock tree on, with the tree and routing settings
+# The trunk's layers and the repair on extracted wires use the layout tool's own commands, so their hooks stay here.
+# Its tree builder spends skew on timing unless -max_skew bounds it.
+ROUTE_HOOKS := tools/trunk_layers.tcl tools/route_repair.tcl
+TREE_BUILDER_ARGS := -max_skew 25
+ROUTE_LAYOUT_MAKE = TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl \
+	TREE_BUILDER_ARGS="$(TREE_BUILDER_ARGS)" $(subst flow/config.mk,flow/route.mk,$(LAYOUT_MAKE))
 
 # Placed timing, DEF and figures from the layout database
 PLACE_REPORT_COMMAND = $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_place.tcl
+
+# Timing, clock tree and cell mix of a saved stage
+STAGE_REPORT_COMMAND = $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_stage.tcl
+
+# Final DEF and netlist from the layout database
+FINAL_OUTPUTS_COMMAND = $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/final_outputs.tcl
 
 # Equivalence of the placed netlist with the RTL
 # The checker refuses inputs in its working folder, so they go one folder below it, the synthesis stages too.
