@@ -24,7 +24,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* D
 
 include tools/flow.mk
 
-.PHONY: all flow synth floorplan place report check equiv early-signoff ci-flow ci picture clean FORCE
+.PHONY: all flow synth floorplan place report check equiv early-signoff ci-flow ci picture cts route final clean FORCE
 all: flow
 flow: check
 
@@ -42,6 +42,12 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/dinant_dmp.v flow/config.mk tools/flow.mk const
 	flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl
 REPORT_INPUTS := $(RESULTS)/3_place.odb flow/report_place.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
+CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/route.mk flow/clock_trunk.tcl flow/cts_post.tcl \
+	constraints/func.sdc constraints/interfaces.sdc
+ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk flow/route_layers.tcl $(ROUTE_HOOKS) \
+	constraints/func.sdc constraints/interfaces.sdc
+FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/route.mk flow/final_rc.tcl flow/final_outputs.tcl flow/picture.tcl \
+	flow/report_stage.tcl
 
 $(BUILD)/stamps/synth: stamp_settings = $(SYNTH_VT)
 $(BUILD)/stamps/floorplan: stamp_settings = $(FLOW_DONT_USE) $(THREADS)
@@ -53,6 +59,13 @@ $(BUILD)/stamps/floorplan: $(FLOORPLAN_INPUTS) FORCE
 $(BUILD)/stamps/place: $(PLACE_INPUTS) FORCE
 	$(content_stamp)
 $(BUILD)/stamps/report: $(REPORT_INPUTS) FORCE
+	$(content_stamp)
+$(BUILD)/stamps/cts $(BUILD)/stamps/route $(BUILD)/stamps/final: stamp_settings = $(FLOW_DONT_USE) $(THREADS) $(TREE_BUILDER_ARGS)
+$(BUILD)/stamps/cts: $(CTS_INPUTS) FORCE
+	$(content_stamp)
+$(BUILD)/stamps/route: $(ROUTE_INPUTS) FORCE
+	$(content_stamp)
+$(BUILD)/stamps/final: $(FINAL_INPUTS) FORCE
 	$(content_stamp)
 
 # Synthesis
@@ -85,6 +98,54 @@ $(RESULTS)/3_place.odb: $(BUILD)/stamps/place
 	rm -f $(RESULTS)/3_*
 	$(LAYOUT_MAKE) $(foreach file,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_1_floorplan.odb 2_2_floorplan_macro.odb \
 		2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc,-o $(CURDIR)/$(RESULTS)/$(file)) place
+
+# Stages that a later stage takes as they stand
+PLACE_RESULTS := 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 2_1_floorplan.odb 2_2_floorplan_macro.odb \
+	2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc 3_1_place_gp_skip_io.odb \
+	3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc
+CTS_RESULTS := $(PLACE_RESULTS) 4_1_cts.odb 4_cts.odb 4_cts.sdc
+ROUTE_RESULTS := $(CTS_RESULTS) 5_1_grt.odb 5_1_grt.sdc 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
+keep_results = $(foreach file,$(1),-o $(CURDIR)/$(RESULTS)/$(file))
+
+# Timing, clock tree and cell mix of a saved stage, one corner at a time
+define stage_report
+	@mkdir -p $(ROUTE_DIR)/reports
+	for corner in slow fast; do \
+		STAGE=$(1) STAGE_CORNER=$$corner STAGE_DB=$(RESULTS)/$(2).odb STAGE_REPORT_DIR=$(ROUTE_DIR)/reports \
+			PLATFORM_DIR=$(PLATFORM_DIR) $(STAGE_REPORT_COMMAND) > $(ROUTE_DIR)/reports/$(1)_$$corner.log 2>&1 \
+			|| (tail -20 $(ROUTE_DIR)/reports/$(1)_$$corner.log; false); \
+		cat $(ROUTE_DIR)/reports/summary_$(1)_$$corner.txt; \
+	done
+endef
+
+# Clock tree, restarting from the saved placement
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(BUILD)/stamps/cts
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ROUTE_LAYOUT_MAKE) $(call keep_results,$(PLACE_RESULTS)) cts
+	$(call stage_report,cts,4_cts)
+
+# Global and detailed routing with antenna repair and fill cells, restarting from the saved tree
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(BUILD)/stamps/route
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ROUTE_LAYOUT_MAKE) $(call keep_results,$(CTS_RESULTS)) route
+	$(call stage_report,route,5_route)
+
+# Final report, GDS, DEF, netlist and picture, restarting from the saved routing
+ROUTE_DIR := build/route
+FINAL_DIR := $(ROUTE_DIR)/final
+final: $(FINAL_DIR)/dinant_dmp.def
+$(FINAL_DIR)/dinant_dmp.def: $(BUILD)/stamps/final
+	rm -f $(RESULTS)/6_*
+	$(ROUTE_LAYOUT_MAKE) $(call keep_results,$(ROUTE_RESULTS)) finish
+	@mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/dinant_dmp.gds
+	FINAL_DB=$(RESULTS)/6_final.odb FINAL_DIR=$(FINAL_DIR) $(FINAL_OUTPUTS_COMMAND) > $(FINAL_DIR)/outputs.log 2>&1 \
+		|| (tail -20 $(FINAL_DIR)/outputs.log; false)
+	QT_QPA_PLATFORM=offscreen PLACED_DIR=$(FINAL_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		openroad -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || (tail -20 $(FINAL_DIR)/picture.log; false)
+	$(call stage_report,final,6_final)
 
 # Placed timing in both modes, DEF and picture
 report: $(PLACED_DIR)/dinant_dmp.def
@@ -174,6 +235,6 @@ ci:
 	@echo "ci: passed"
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ROUTE_DIR)
 
 FORCE:

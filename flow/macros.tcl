@@ -49,6 +49,18 @@ puts [format "macros: pair %.3f um, channel %.3f um, gap %.3f um, row from x %.3
     [expr {double($pair_width) / $dbu}] [expr {double($channel_width) / $dbu}] \
     [expr {double($gap) / $dbu}] [expr {double($row_west) / $dbu}]]
 
+# Return the first x at or east of a coordinate whose offset in 432 nm steps is one of the given ones
+# Macro pins on other offsets could not be entered without spacing faults against the macro's own supply
+# rectangles on M4. The offsets were found by routing: 162 and 216 nm for mirrored macros, 270 and 378 for others.
+proc pin_aligned {x offsets} {
+    for {set step 0} {$step < 432} {incr step 54} {
+        if {[expr {($x + $step) % 432}] in $offsets} {
+            return [expr {$x + $step}]
+        }
+    }
+    error "macros: no site step puts $x on an offset of $offsets"
+}
+
 # Place each slice's eight macros along the north edge of its band
 # Every eighth row edge also puts the macros' M4 pins on tracks, so place_macro leaves them on the rows.
 dict for {slice names} $by_slice {
@@ -59,8 +71,9 @@ dict for {slice names} $by_slice {
     set y [snap [expr {[$band yMax] - $halo - $macro_height}] [$core yMin] [expr {8 * $row_height}]]
     set names [lsort -dictionary $names]
     for {set bank 0} {$bank < 4} {incr bank} {
-        set west_x [expr {$row_west + $bank * ($pair_width + $gap)}]
+        set west_x [pin_aligned [expr {$row_west + $bank * ($pair_width + $gap)}] {162 216}]
         set east_x [snap [expr {$west_x + $macro_width + $channel_width + $site_width - 1}] [$core xMin] $site_width]
+        set east_x [pin_aligned $east_x {270 378}]
         set west_macro [lindex $names [expr {2 * $bank}]]
         set east_macro [lindex $names [expr {2 * $bank + 1}]]
         place_macro -macro_name $west_macro -orientation MY \

@@ -1,0 +1,259 @@
+# Core clock trunk
+
+# Share the layout with the procs below
+# The flow sources this hook inside a proc.
+global block dbu trunk_master site_width row_height macro_boxes trunk_count trunk_nets
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+# Keep the flow's cell bars and build every tree from LVT buffers
+# The flow sets its bars only after this hook, and the builder otherwise takes SLVT and RVT buffers.
+set_dont_use $::env(DONT_USE_CELLS)
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+    BUFx24_ASAP7_75t_L}
+set tree_args [list -buf_list $tree_buffers -apply_ndr none]
+if {[info exists ::env(TREE_BUILDER_ARGS)]} {
+    lappend tree_args {*}$::env(TREE_BUILDER_ARGS)
+}
+
+# Estimate clock wires on M5
+# The platform's clock wire value is for the lower layers and makes every tree far too slow.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off their nets
+# They are hung on the register tree once it is built, a stage ahead of the flip-flops beside them, so that the
+# tree builder does not give them a macro tree of their own.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin {wclk rclk} {
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            lappend ::sram_clock_pins [list [$inst getName] $pin [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "trunk: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Find the bands, their macro rows and the south strip
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - 1.5}] [expr {[$box yMin] / double($dbu) - 1.5}] \
+            [expr {[$box xMax] / double($dbu) + 1.5}] [expr {[$box yMax] / double($dbu) + 1.5}]]
+    }
+}
+set bands {}
+for {set channel 0} {[set region [$block findRegion band_$channel]] ne "NULL"} {incr channel} {
+    set box [lindex [$region getBoundaries] 0]
+    lappend bands [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set south_top [lindex $bands end 0]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+
+# Return a point moved off any macro to the nearer of its edges inside the core
+proc clear_of_macros {x y} {
+    set top [expr {[[$::block getCoreArea] yMax] / double($::dbu)}]
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            if {$y1 - $y < $y - $y0 && $y1 + 0.6 < $top} {
+                return [list $x [expr {$y1 + 0.6}]]
+            }
+            return [list $x [expr {$y0 - 0.6}]]
+        }
+    }
+    list $x $y
+}
+
+# Place one tap in the middle of each band's logic area and one in the south strip
+# A band's logic area runs from its south edge to the foot of its macro row.
+set taps {}
+foreach band $bands {
+    lassign $band bottom top
+    set foot $top
+    foreach box $macro_boxes {
+        if {[lindex $box 1] > $bottom && [lindex $box 1] < $foot} {
+            set foot [lindex $box 1]
+        }
+    }
+    lappend taps [list $centre_x [expr {($bottom + $foot) / 2.0}]]
+}
+lappend taps [list $centre_x [expr {([$core yMin] / double($dbu) + $south_top) / 2.0}]]
+if {[llength $taps] != 4} {
+    error "trunk: the split assumes four taps, found [llength $taps]"
+}
+
+# Split points
+# The root splits midway between the outer taps, then once for the north pair and once for the south pair.
+set split [clear_of_macros $centre_x [expr {([lindex $taps 0 1] + [lindex $taps 3 1]) / 2.0}]]
+set north [clear_of_macros $centre_x [expr {([lindex $taps 0 1] + [lindex $taps 1 1]) / 2.0}]]
+set south [clear_of_macros $centre_x [expr {([lindex $taps 2 1] + [lindex $taps 3 1]) / 2.0}]]
+puts [format "trunk: split at %.1f %.1f, north %.1f %.1f, south %.1f %.1f" {*}$split {*}$north {*}$south]
+
+# Make a placed trunk buffer that drives a new net
+set trunk_count 0
+set trunk_nets {}
+proc trunk_buffer {x y input} {
+    set name clk_trunk_$::trunk_count
+    incr ::trunk_count
+    set inst [odb::dbInst_create $::block $::trunk_master ${name}_buf]
+    set x [expr {round(($x - 0.5) / $::site_width) * $::site_width}]
+    set y [expr {round($y / $::row_height) * $::row_height}]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend ::trunk_nets $net
+    return $net
+}
+
+# Run a leg along the x axis first, with a repeater every 75 um of wire at most
+# Each stage then drives about 75 um of M6 or M7 and the next buffer.
+proc trunk_leg {net from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set stages [expr {int(ceil($length / 75.0)) - 1}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set along [expr {$length * $stage / ($stages + 1.0)}]
+        if {$along <= abs($x1 - $x0)} {
+            set point [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}] $y0]
+        } else {
+            set point [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0))}]]
+        }
+        set net [trunk_buffer {*}[clear_of_macros {*}$point] $net]
+    }
+    return $net
+}
+
+# Build the trunk from the pin
+set root_net [$block findNet clk_core]
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_point [list [expr {[$pin_box xMax] / double($dbu) + 1.0}] [expr {[$pin_box yMin] / double($dbu) - 1.0}]]
+set sinks [lmap iterm [$root_net getITerms] {list [$iterm getInst] [$iterm getMTerm]}]
+foreach iterm [$root_net getITerms] {
+    $iterm disconnect
+}
+set net [trunk_buffer {*}$pin_point $root_net]
+set split_net [trunk_buffer {*}$split [trunk_leg $net $pin_point $split]]
+set tap_nets {}
+foreach {half first second} [list $north 0 1 $south 2 3] {
+    set half_net [trunk_buffer {*}$half [trunk_leg $split_net $split $half]]
+    foreach index [list $first $second] {
+        set tap [lindex $taps $index]
+        dict set tap_nets $index [trunk_buffer {*}$tap [trunk_leg $half_net $half $tap]]
+    }
+}
+puts "trunk: $trunk_count buffers"
+
+# Hang each sink on the tap of its band, the south strip's on the last
+set tap_nets [lmap index [lsort -integer [dict keys $tap_nets]] {dict get $tap_nets $index}]
+set band_count [llength $bands]
+set loads [lrepeat 4 0]
+foreach sink $sinks {
+    lassign $sink inst mterm
+    set y [expr {[lindex [$inst getOrigin] 1] / double($dbu)}]
+    set index $band_count
+    for {set band 0} {$band < $band_count} {incr band} {
+        if {$y >= [lindex $bands $band 0]} {
+            set index $band
+            break
+        }
+    }
+    [$inst findITerm [$mterm getName]] connect [lindex $tap_nets $index]
+    lset loads $index [expr {[lindex $loads $index] + 1}]
+}
+puts "trunk: sinks on the taps $loads"
+
+# Give the trunk double width and spacing
+# Only the trunk gets the rule, and the routing stages keep it on M6 and M7. The leaf trees get none.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_names [list [$root_net getName]]
+foreach net $::trunk_nets {
+    if {$net ni $tap_nets} {
+        lappend trunk_names [$net getName]
+    }
+}
+foreach name $trunk_names {
+    assign_ndr -ndr clock_trunk -net $name
+}
+foreach inst [$block getInsts] {
+    if {[string match clk_trunk_*_buf [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+set_dont_touch [get_nets $trunk_names]
+
+# Upsize the clock gates of large trees
+# An ICGx2 that drives the root of a 3,000-sink tree takes 90 ps, which puts its registers far behind the rest.
+set large_gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [llength [[[$inst findITerm GCLK] getNet] getITerms]] > 500} {
+        $inst swapMaster $large_gate_master
+    }
+}
+
+# Build the gated trees first, the innermost gates first
+# Each call of the tree builder builds only the nets it is given. Built before the trees above them, the gated
+# trees' delay is seen behind each clock gate, so the trees above are balanced against it.
+proc gate_depth {inst} {
+    set depth 0
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && $depth < 8} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]]} break
+        incr depth
+        set net [[$driver findITerm CLK] getNet]
+    }
+    return $depth
+}
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict lappend gated_nets [gate_depth $inst] [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+
+foreach depth [lsort -integer -decreasing [dict keys $gated_nets]] {
+    clock_tree_synthesis -clk_nets [dict get $gated_nets $depth] {*}$tree_args
+    puts "trunk: [llength [dict get $gated_nets $depth]] gated trees built at gate depth $depth"
+}
+
+# Take each inner clock gate to the root of the gated tree above it
+# Its own tree is a stage deeper than the others, so it is clocked at the outer gate's output instead of a leaf.
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [gate_depth $inst] == 0} continue
+    set net [[$inst findITerm CLK] getNet]
+    while {1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    [$inst findITerm CLK] connect $net
+    puts "trunk: [$inst getName] clocked at the root [$net getName]"
+}
+
+# Leave the tap trees and the register clock's tree to the flow's call of the builder
+set ::env(CTS_ARGS) [concat [list -clk_nets [concat [lmap net $tap_nets {$net getName}] clk_reg]] $tree_args]
