@@ -727,14 +727,16 @@ write bus and the shifter's spans.
 Clock tree
 ==========
 
-``clk_core`` enters at the north-west corner. A placed trunk of large buffers on
-M6 and M7, at double width and spacing, runs east from the pin to the die's
-vertical centre line, down it to the middle band's tap, and splits there to
-the taps of the bands above and below, so that every tap lies about 150 to
-220 um of wire from the pin. Each
-band has one tap, in the middle of its logic area, and the tree builder makes
-only the leaf trees under the taps. Trunk buffers stand in the logic area, never
-over a macro.
+``clk_core`` enters at the north-west corner. A placed trunk of large buffers
+(``BUFx16f_ASAP7_75t_L``) on M6 and M7, at double width and spacing, runs east
+from the pin to the die's vertical centre line and down it to a split midway
+between the outer taps, which feeds one split for the two northern taps and one
+for the two southern ones. There are four taps, one in the middle of each
+band's logic area and one in the south strip, and the trunk has a repeater at
+most 75 um of wire apart. The tree builder makes only the leaf trees under the
+taps. The trees behind clock gates are built first, innermost gate first, and
+the free tree of each tap is balanced against them. Trunk buffers stand in the
+logic area, never over a macro.
 
 =============================================  ===============================
 Target at SS                                   Value
@@ -749,8 +751,8 @@ Port registers                                 within 20 ps of the mean
                                                arrival
 =============================================  ===============================
 
-The trunk figure assumes up to seven stages of about 24 ps, each driving about
-30 to 45 um of wire and the next buffer. The SRAM clock advance helps write hold and read setup and
+The trunk figure assumes up to seven stages of about 24 ps, each driving up to
+75 um of wire and the next buffer. The SRAM clock advance helps write hold and read setup and
 costs only write setup, where the write bus has room. The SRAM clock pins are
 hung on the register tree after it is built, rather than on a tree of their
 own, so that their advance is set against the flip-flops beside them.
