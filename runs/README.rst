@@ -16,6 +16,7 @@ first-synthesis (three)     synthesis    -76       n/a       n/a       n/a      
 placement-four-channels     placement    -28.8     -402.6    0.0       0         n/a    28,103
 placement-three-rvt         placement    -71.5     n/a       +0.1      n/a       n/a    n/a
 placement-three-channels    placement    +9.8      0         -10.3     n/a       n/a    21,140
+route-first-signoff         sign-off     +14.6     0         -34.8     0         0      22,086
 ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 The picture ``placed.png`` is made from the placed layout by ``make picture``.
