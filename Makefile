@@ -24,7 +24,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* D
 
 include tools/flow.mk
 
-.PHONY: all flow synth floorplan place report check equiv early-signoff ci-flow ci picture cts route final clean FORCE
+.PHONY: all flow synth floorplan place report check equiv early-signoff ci-flow ci picture cts route final check-final clean FORCE
 all: flow
 flow: check
 
@@ -43,11 +43,11 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/dinant_dmp.v flow/config.mk tools/flow.mk const
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl
 REPORT_INPUTS := $(RESULTS)/3_place.odb flow/report_place.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/route.mk flow/clock_trunk.tcl flow/cts_post.tcl \
-	constraints/func.sdc constraints/interfaces.sdc
+	constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk flow/route_layers.tcl $(ROUTE_HOOKS) \
 	constraints/func.sdc constraints/interfaces.sdc
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/route.mk flow/final_rc.tcl flow/final_outputs.tcl flow/picture.tcl \
-	flow/report_stage.tcl
+	flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 
 $(BUILD)/stamps/synth: stamp_settings = $(SYNTH_VT)
 $(BUILD)/stamps/floorplan: stamp_settings = $(FLOW_DONT_USE) $(THREADS)
@@ -107,15 +107,15 @@ CTS_RESULTS := $(PLACE_RESULTS) 4_1_cts.odb 4_cts.odb 4_cts.sdc
 ROUTE_RESULTS := $(CTS_RESULTS) 5_1_grt.odb 5_1_grt.sdc 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
 keep_results = $(foreach file,$(1),-o $(CURDIR)/$(RESULTS)/$(file))
 
-# Timing, clock tree and cell mix of a saved stage, one corner at a time
+# Timing, clock tree and cell mix of a saved stage, one mode and corner at a time
 define stage_report
 	@mkdir -p $(ROUTE_DIR)/reports
-	for corner in slow fast; do \
-		STAGE=$(1) STAGE_CORNER=$$corner STAGE_DB=$(RESULTS)/$(2).odb STAGE_REPORT_DIR=$(ROUTE_DIR)/reports \
-			PLATFORM_DIR=$(PLATFORM_DIR) $(STAGE_REPORT_COMMAND) > $(ROUTE_DIR)/reports/$(1)_$$corner.log 2>&1 \
-			|| (tail -20 $(ROUTE_DIR)/reports/$(1)_$$corner.log; false); \
-		cat $(ROUTE_DIR)/reports/summary_$(1)_$$corner.txt; \
-	done
+	for mode in func shift; do for corner in slow fast; do \
+		STAGE=$(1) STAGE_MODE=$$mode STAGE_CORNER=$$corner STAGE_DB=$(RESULTS)/$(2).odb STAGE_REPORT_DIR=$(ROUTE_DIR)/reports \
+			PLATFORM_DIR=$(PLATFORM_DIR) $(STAGE_REPORT_COMMAND) > $(ROUTE_DIR)/reports/$(1)_$${mode}_$$corner.log 2>&1 \
+			|| (tail -20 $(ROUTE_DIR)/reports/$(1)_$${mode}_$$corner.log; false); \
+		cat $(ROUTE_DIR)/reports/summary_$(1)_$${mode}_$$corner.txt; \
+	done; done
 endef
 
 # Clock tree, restarting from the saved placement
@@ -187,12 +187,18 @@ early-signoff: $(PLACED_DIR)/dinant_dmp.def
 	@if grep -q "^FAIL" $(EARLY_DIR).log || ! tail -1 $(EARLY_DIR).log | grep -q "^SIGNOFF PARTIAL"; then \
 		echo "early sign-off: failed"; false; fi
 
+# Final timing and router violations against the pending list
+check-final: $(FINAL_DIR)/dinant_dmp.def
+	python3 scripts/check_final.py --reports $(ROUTE_DIR)/reports \
+		--route-log $(ORFS_DIR)/logs/asap7/dinant_dmp/base/5_2_route.log \
+		--drc-report $(ORFS_DIR)/reports/asap7/dinant_dmp/base/5_route_drc.rpt --pending signoff/pending
+
 # Flow for CI, from a clean build folder
 # Each step runs in its own make call so that its progress and failure show by name.
-CI_STEPS := synth floorplan place report early-signoff check equiv
+CI_STEPS := synth floorplan place report early-signoff check equiv cts route final check-final
 ci-flow:
-	@echo "ci-flow: removing $(BUILD)"
-	rm -rf $(BUILD)
+	@echo "ci-flow: removing $(BUILD) and the routed reports and products"
+	rm -rf $(BUILD) $(ROUTE_DIR)/reports $(FINAL_DIR)
 	@start=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 		echo "ci-flow: $$step started at $$(( $$(date +%s) - start )) s"; \

@@ -136,6 +136,46 @@ estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 repair_timing_helper
+set functional_setup [worst_slack -max]
+set functional_hold [worst_slack -min]
+
+# Repair hold in shift mode
+# Shift mode times the scan inputs, which functional mode holds at 0, so the first SI pin of each chain is checked
+# only here. Its SDC is read over the functional one, so the two functional-only settings on the scan ports are taken
+# back first.
+unset_case_analysis [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "cts: shift mode before repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# Limit the repair to the paths from the scan inputs
+# These hold exceptions live only in this session and are never written out. The register and other port paths
+# are the same as in functional mode, where they were repaired already, and a wider margin on them cost about 2,700
+# buffers and 11 ps of functional setup.
+set other_inputs {}
+foreach port [all_inputs] {
+    if {![string match scan_in* [get_name $port]] && ![string match clk_* [get_name $port]]} {
+        lappend other_inputs $port
+    }
+}
+set_false_path -hold -from [all_registers]
+set_false_path -hold -from $other_inputs
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) -verbose
+unset_path_exceptions -hold -from [all_registers]
+unset_path_exceptions -hold -from $other_inputs
+puts "cts: shift mode after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# Return to functional mode and compare
+read_sdc $::env(FUNCTIONAL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "cts: functional setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" [worst_slack -max] $functional_setup \
+    [worst_slack -min] $functional_hold]
+if {[worst_slack -max] < $functional_setup - 0.1 || [worst_slack -min] < $functional_hold - 0.1} {
+    error "cts: the shift-mode hold repair made functional timing worse"
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -17,9 +17,10 @@ foreach flavour {LVT SLVT RVT} {
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_db $::env(STAGE_DB)
 
-# Take the constraints again with the tree built
+# Take the mode's constraints again with the tree built
+set mode $::env(STAGE_MODE)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
@@ -34,8 +35,8 @@ if {[string match *route* $stage] || $stage eq "final"} {
 }
 
 # Summarize setup, hold and the clock tree
-set summary [open $report_dir/summary_${stage}_$corner.txt w]
-puts $summary [format "%s %s: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps" $stage $corner \
+set summary [open $report_dir/summary_${stage}_${mode}_$corner.txt w]
+puts $summary [format "%s %s %s: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps, total %.1f ps" $stage $mode $corner \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]]
 
 # Return the late rising arrival at a clock pin, or an empty string
@@ -80,13 +81,13 @@ foreach clock {clk_core clk_reg} {
     puts $summary $line
 }
 close $summary
-report_clock_skew > $report_dir/${stage}_skew_$corner.rpt
-report_clock_latency > $report_dir/${stage}_latency_$corner.rpt
+report_clock_skew > $report_dir/${stage}_${mode}_skew_$corner.rpt
+report_clock_latency > $report_dir/${stage}_${mode}_latency_$corner.rpt
 foreach delay {max min} {
     report_checks -path_delay $delay -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-        > $report_dir/${stage}_${corner}_$delay.rpt
+        > $report_dir/${stage}_${mode}_${corner}_$delay.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_${corner}_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_${mode}_${corner}_electrical.rpt
 
 # Count area by kind of cell
 # Hold buffers carry the repair's hold prefix, and tap, fill and decap cells are left out of the cell count.
@@ -118,7 +119,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set summary [open $report_dir/summary_${stage}_$corner.txt a]
+set summary [open $report_dir/summary_${stage}_${mode}_$corner.txt a]
 puts $summary [format "%s area: cells %.1f um2, macros %.1f um2, design %.1f um2, utilization %.1f%%" $stage \
     $cell_area $macro_area [expr {$cell_area + $macro_area}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 puts $summary [format "%s cells: %d, SLVT %d (%.1f%%), hold buffers %d of %.1f um2 (%.2f%% of cell area)" $stage \

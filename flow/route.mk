@@ -8,8 +8,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
+# Shift mode mends hold from the scan inputs after the tree and again on the routed wires.
+export SHIFT_HOLD_MARGIN = 15
+export SHIFT_ROUTED_HOLD_MARGIN = 8
 export SKIP_REPORT_METRICS = 1
 
 # Routing

@@ -173,3 +173,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $record
 puts "scan stitch: $chains chains of up to $per_chain flip-flops, register chain [llength $members($register_chain)]"
+
+# Buffer every scan output at its pin
+# The timing-driven placement takes out the synthesized port buffers before this hook runs, so a chain's last
+# flip-flop would drive its port and its own logic on one net. A port already behind a buffer of its own is left.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set buffered 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set net [$scan_out getNet]
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [llength [$net getITerms]] == 1
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set pin [$scan_out getBBox]
+    set y [expr {min(max([$pin yMin], [[$block getCoreArea] yMin] + 1000), [[$block getCoreArea] yMax] - 1000)}]
+    set x [expr {min(max([$pin xMin], [[$block getCoreArea] xMin] + 1000), [[$block getCoreArea] xMax] - 1000)}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_ports "scan_out\[$chain\]"] \
+        -buffer_name scan_out_buffer_$chain -net_name scan_out_buffered_$chain \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr buffered
+}
+puts "scan stitch: $buffered scan outputs buffered at their pins"
