@@ -24,7 +24,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* D
 
 include tools/flow.mk
 
-.PHONY: all flow synth floorplan place report check equiv early-signoff ci-flow ci picture cts route final check-final clean FORCE
+.PHONY: all flow synth floorplan place report check equiv early-signoff ci-flow ci signoff picture cts route final check-final clean FORCE
 all: flow
 flow: check
 
@@ -215,6 +215,22 @@ CHECKS_RESULTS := $(RESULTS)
 CHECKS_SYNTH_NETLIST := $(SYNTH_DIR)/dinant_dmp.v
 include tools/own_checks.mk
 
+# Whole sign-off of a clean build, then the project's own checks
+# The checks after the sign-off command run whatever its verdict, and the target fails if any of them fails.
+SIGNOFF_FULL_DIR := build/signoff/full
+LAYOUT_CHECKS_PARASITICS := $(SIGNOFF_FULL_DIR)/parasitics
+include checks.mk
+signoff:
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory ci-flow
+	status=0; signoff run signoff/dinant_dmp.toml --out $(SIGNOFF_FULL_DIR) > $(SIGNOFF_FULL_DIR).log 2>&1 || status=$$?; \
+		grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(SIGNOFF_FULL_DIR).log; \
+		for check in scan-shift x-check layout-checks; do \
+			$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+		done; \
+		python3 scripts/check_floorplan.py --def build/route/final/dinant_dmp.def --config flow/config.mk || status=1; \
+		exit $$status
+
 # Everything CI runs, in order
 # The sign-off command judges the RTL, the bench and its mutants; the rest are the project's own steps.
 SIGNOFF_CI_DIR := build/signoff/ci
@@ -228,8 +244,8 @@ ci:
 	@echo "ci: documents"
 	for file in README.rst doc/*.rst runs/*.rst tests/cases/README.rst model/README.rst tools/README.rst; do \
 		python3 -m docutils --halt=2 --report=2 $$file /dev/null; done
-	@echo "ci: sign-off of the RTL, the bench and its mutants"
-	signoff run signoff/dinant_dmp.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI_DIR) > $(SIGNOFF_CI_DIR).log 2>&1 \
+	@echo "ci: sign-off of the RTL, the bench, coverage and mutants"
+	signoff run signoff/dinant_dmp.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_DIR) > $(SIGNOFF_CI_DIR).log 2>&1 \
 		|| (cat $(SIGNOFF_CI_DIR).log; false)
 	@cat $(SIGNOFF_CI_DIR).log
 	@echo "ci: channel-count test"
