@@ -209,6 +209,7 @@ ci-flow:
 # Small layout picture for the README
 picture: $(PLACED_DIR)/dinant_dmp.def
 	convert $(PLACED_DIR)/dinant_dmp.png -resize 320x -colors 32 PNG8:runs/placed.png
+	convert build/route/final/dinant_dmp.png -resize 320x -colors 32 PNG8:runs/routed.png
 
 # Scan shift and reset checks on the flow's netlists
 CHECKS_RESULTS := $(RESULTS)

@@ -17,6 +17,10 @@ placement-four-channels     placement    -28.8     -402.6    0.0       0        
 placement-three-rvt         placement    -71.5     n/a       +0.1      n/a       n/a    n/a
 placement-three-channels    placement    +9.8      0         -10.3     n/a       n/a    21,140
 route-first-signoff         sign-off     +14.6     0         -34.8     0         0      22,086
+route-second-signoff        sign-off     +27.4     0         +5.6      0         0      22,109
 ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
-The picture ``placed.png`` is made from the placed layout by ``make picture``.
+The picture ``placed.png`` is made from the placed layout by ``make picture``,
+and ``routed.png`` the same way from the final layout's picture.
+``clock_report.txt`` is written by ``make clock-report``, and ``signoff.csv``
+by the sign-off command's ``--record``.

@@ -171,7 +171,7 @@ def main():
                         *(f"{worst[('setup', side)]:.1f} / {worst[('hold', side)]:.1f}" for side in SIDES)])
 
     # Write the report
-    lines = ["Dinant-DMP SRAM clock report", ""]
+    lines = ["Dinant-DMP SRAM clock report", "Written by scripts/clock_report.py (make clock-report) from the layout checks' timing records.", ""]
     for corner, (header, _) in corners.items():
         lines.append(f"{corner}: netlist {header.get('netlist')}, parasitics {header.get('spef')}")
     lines += [
