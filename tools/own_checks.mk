@@ -20,7 +20,7 @@ checks_default_goal := $(.DEFAULT_GOAL)
 # the build folder. Clock gates get no model from Liberty and come from tb/models with the register file.
 CHECKS_MODELS := $(CHECKS_DIR)/models/cells.v
 CHECKS_MODEL_LIBS = $(foreach flavour,LVT SLVT RVT,$(sort $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(flavour)_TT_nldm_2*.lib*)))
-CHECKS_SIM_MODELS = $(CHECKS_MODELS) tb/models/ICGx2_ASAP7_75t_L.v tb/models/fakeregfile_128x64.v
+CHECKS_SIM_MODELS = $(CHECKS_MODELS) $(sort $(wildcard tb/models/ICG*_ASAP7_75t_L.v)) tb/models/fakeregfile_128x64.v
 check-models: $(CHECKS_MODELS)
 $(CHECKS_MODELS):
 	@mkdir -p $(@D)
