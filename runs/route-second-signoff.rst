@@ -59,6 +59,13 @@ that write them. The routed utilization of 60.4% is over the 58% that the
 outline was sized for, because routing grew the cells 11% over the scan
 netlist against the 7% allowed.
 
-Not run on this layout: the scan shift and reset checks, which ran on the
-placed and synthesized netlists in CI, and the floorplan check on the final
-DEF.
+The scan shift check was then run on the routed netlist (``make scan-shift
+CHECKS_SCAN_NETLIST=build/route/final/dinant_dmp.v``). It first failed to
+build, because the tree step had upsized the slice clock gates to a cell with
+no model, and passed once that model was added: every chain shifts end to
+end, 628 flops in chains 0 to 29, 620 in chain 30 and 87 in chain 31.
+
+The floorplan check, written for the placed DEF, fails its chain item on the
+final DEF, because its tracer does not follow the buffers that hold repair and
+the scan output buffers put into the chains. Its other items pass there. The
+reset check ran on the synthesized netlist only.
