@@ -43,7 +43,7 @@ EQUIV_LIB_LIST = $(subst $() ,$(comma) ,$(strip $(EQUIV_LIBS)))
 define EQUIV_JOB
 input_paths:
   - ['inputs/reference.v', 'inputs/reference.v.boxes']
-  - ['inputs/placed.v', 'inputs/reference.v.boxes']
+  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
 verilog_design1_top: 'dinant_dmp'
 verilog_design2_top: 'dinant_dmp'
 liberty_files: [$(EQUIV_LIB_LIST)]
