@@ -24,7 +24,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* D
 
 include tools/flow.mk
 
-.PHONY: all flow synth floorplan place report check equiv early-signoff ci-flow ci signoff picture cts route final check-final clean FORCE
+.PHONY: all flow synth floorplan place report check equiv equiv-final check-routed early-signoff ci-flow ci signoff picture cts route final check-final clean FORCE
 all: flow
 flow: check
 
@@ -163,20 +163,33 @@ $(PLACED_DIR)/dinant_dmp.def: $(BUILD)/stamps/report
 check: $(PLACED_DIR)/dinant_dmp.def
 	python3 scripts/check_floorplan.py --def $(PLACED_DIR)/dinant_dmp.def --config flow/config.mk
 
-# Equivalence of the placed netlist with scan against the RTL
-equiv: $(PLACED_DIR)/dinant_dmp.def
+# Equivalence of a netlist with scan against the RTL
+# The placed netlist is proved after placement and the final one, with its tree and repair buffers, after routing.
+EQUIV_NETLIST = $(PLACED_DIR)/dinant_dmp.v
+EQUIV_STAGE = placed
+define equiv_recipe
 	@echo "equivalence: writing the reference from $(words $(RTL_FILES)) RTL files"
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs
 	$(EQUIV_REFERENCE_COMMAND) > $(EQUIV_DIR)/reference.log 2>&1 || (tail -20 $(EQUIV_DIR)/reference.log; false)
-	@echo "equivalence: copying the placed netlist without scan_out"
-	$(EQUIV_NETLIST_COMMAND) $(PLACED_DIR)/dinant_dmp.v > $(EQUIV_DIR)/inputs/placed.v
+	@echo "equivalence: copying the $(EQUIV_STAGE) netlist without scan_out"
+	$(EQUIV_NETLIST_COMMAND) $(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
-	@if sed -n '1,/;/p' $(EQUIV_DIR)/inputs/placed.v | grep -q scan_out || ! grep -q '^ wire \[31:0\] scan_out;' $(EQUIV_DIR)/inputs/placed.v; then \
+	@if sed -n '1,/;/p' $(EQUIV_DIR)/inputs/netlist.v | grep -q scan_out || ! grep -q '^ wire \[31:0\] scan_out;' $(EQUIV_DIR)/inputs/netlist.v; then \
 		echo "equivalence: scan_out was not taken off the netlist copy"; false; fi
-	@echo "equivalence: proving the placed netlist equal to the RTL"
+	@echo "equivalence: proving the $(EQUIV_STAGE) netlist equal to the RTL"
 	start=$$(date +%s); status=0; { $(EQUIV_COMMAND); } > $(CURDIR)/$(EQUIV_DIR)/run.log 2>&1 || status=$$?; cd $(CURDIR); \
 		tail -5 $(EQUIV_DIR)/run.log; echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s"; test $$status -eq 0
+endef
+
+equiv: $(PLACED_DIR)/dinant_dmp.def
+	$(equiv_recipe)
+
+equiv-final: EQUIV_DIR = $(BUILD)/equiv_final
+equiv-final: EQUIV_NETLIST = $(FINAL_DIR)/dinant_dmp.v
+equiv-final: EQUIV_STAGE = final
+equiv-final: $(FINAL_DIR)/dinant_dmp.def
+	$(equiv_recipe)
 
 # Early sign-off of the placed layout's constraints and taps
 EARLY_DIR := $(BUILD)/signoff_early
@@ -187,6 +200,10 @@ early-signoff: $(PLACED_DIR)/dinant_dmp.def
 	@if grep -q "^FAIL" $(EARLY_DIR).log || ! tail -1 $(EARLY_DIR).log | grep -q "^SIGNOFF PARTIAL"; then \
 		echo "early sign-off: failed"; false; fi
 
+# Floorplan, utilization and scan targets of the routed layout
+check-routed: $(FINAL_DIR)/dinant_dmp.def
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/dinant_dmp.def --config flow/config.mk --final
+
 # Final timing and router violations against the pending list
 check-final: $(FINAL_DIR)/dinant_dmp.def
 	python3 scripts/check_final.py --reports $(ROUTE_DIR)/reports \
@@ -195,7 +212,7 @@ check-final: $(FINAL_DIR)/dinant_dmp.def
 
 # Flow for CI, from a clean build folder
 # Each step runs in its own make call so that its progress and failure show by name.
-CI_STEPS := synth floorplan place report early-signoff check equiv cts route final check-final
+CI_STEPS := synth floorplan place report early-signoff check equiv cts route final check-final check-routed equiv-final views
 ci-flow:
 	@echo "ci-flow: removing $(BUILD) and the routed reports and products"
 	rm -rf $(BUILD) $(ROUTE_DIR)/reports $(FINAL_DIR)
@@ -221,6 +238,11 @@ include tools/own_checks.mk
 SIGNOFF_FULL_DIR := build/signoff/full
 LAYOUT_CHECKS_PARASITICS := $(SIGNOFF_FULL_DIR)/parasitics
 include checks.mk
+
+# Hand-off views of the routed block
+include tools/views.mk
+include views.mk
+
 signoff:
 	mkdir -p build/signoff
 	$(MAKE) --no-print-directory ci-flow
@@ -229,7 +251,7 @@ signoff:
 		for check in scan-shift x-check layout-checks; do \
 			$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 		done; \
-		python3 scripts/check_floorplan.py --def build/route/final/dinant_dmp.def --config flow/config.mk || status=1; \
+		$(MAKE) --no-print-directory check-routed || status=1; \
 		exit $$status
 
 # Everything CI runs, in order

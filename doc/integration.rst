@@ -14,31 +14,61 @@ specification, and the sizes and budgets in the specification.
 Hand-off views
 ==============
 
-Every view is built from the routed layout.
+``make views`` writes the hand-off views of the routed block into
+``build/views`` in about half a minute, once the final layout exists.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - The layout. The kit's register-file macros have abstract views only, so
-       the 32 macro instances are empty cells in it.
-   * - LEF
-     - The abstract: outline, pins, routing obstructions on M1 to M7 and the
-       power pins.
-   * - Liberty
-     - Timing models at SS, TT and FF, one corner written at a time. They are
-       written from the constraints without the input driving cell, so you add
-       your own drivers at the top. Figures that rest on the macros'
-       typical-only view are estimates.
-   * - Netlist
-     - The final Verilog netlist, with the scan chains stitched.
-   * - SPEF
-     - Parasitics of the routed layout, for flat timing at the top.
-   * - SDC
-     - The block's constraints for the functional and shift modes.
+   * - ``dinant_dmp.gds``
+     - The layout, copied from the final GDS. The kit's register-file macros
+       have abstract views only, so the 24 macro instances are empty cells in
+       it.
+   * - ``dinant_dmp.lef``
+     - The abstract, with the outline, the signal pins and the supply pins
+       VDD and VSS on the M9 straps. M1 to M8 are blocked over the whole
+       block. M9 is blocked except over the supply pins and 1.0 um around
+       them, so your grid can land on the pins while no signal crosses the
+       block.
+   * - ``dinant_dmp.v``
+     - The final netlist, with the scan chains stitched and without tap, fill
+       and decap cells.
+   * - ``dinant_dmp_SS.spef``, ``dinant_dmp_TT.spef``, ``dinant_dmp_FF.spef``
+     - Parasitics of the routed wires, for flat timing at the top.
+   * - ``dinant_dmp_SS.lib``, ``dinant_dmp_TT.lib``, ``dinant_dmp_FF.lib``
+     - Timing models of the functional mode at SS (0.63 V), TT (0.70 V) and
+       FF (0.77 V).
+   * - ``dinant_dmp.sdc``
+     - The functional constraints as the models were written.
+
+Each timing model is written in a session that holds only its own corner's
+cell libraries, because a cell read at two corners takes the delays of the
+library read last. The clocks are propagated, so every arc contains the block's
+own insertion delay, and you time the block with propagated clocks at the top.
+The models and the SDC come from a copy of the constraints without the
+``set_driving_cell`` lines, because a model would otherwise count that driver
+into every arc. You set your own drivers at the top.
+
+The parasitics and the models come from the layout's own extraction with the
+platform's rules, not from the sign-off run, which extracts afresh for its own
+timing. The platform's rules hold a single RC model, so the wiring is the same
+at every corner and only the cells change. Each corner is extracted with its own
+cells loaded, and the three SPEF files agree to within rounding.
+
+The SDC is written in the block's own scope. Its port budgets count from the
+mean clock arrival at the block's registers, so read it with the block's
+netlist and SPEF, not with the abstract alone. The model's area attribute is
+the cell area, not the outline, so take the size from the LEF. The scan shift
+mode has no model. Figures that rest on the macros' typical-only view are
+estimates.
+
+``make views`` ends by reading each model beside the abstract. The signal pins
+of the two must agree, the model's voltage must be its corner's, and the
+clock-to-output of ``tx_valid[0]`` at 10 fF must fall from SS to TT to FF, which
+a model written with another corner's delays fails.
 
 Use the block in its drawn orientation, so that its pin sides match the data
 flow. Do not mirror or rotate it.

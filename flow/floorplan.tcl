@@ -42,8 +42,10 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core for the target utilization of the final layout
-set tree_and_repair 0.05
-set taps 0.02
+# The allowances are what routing added to the scan netlist's cell area on the first routed layouts: the clock
+# tree, timing repair and hold buffers 11.5%, taps 2.1%.
+set tree_and_repair 0.115
+set taps 0.022
 set final_area [expr {($cell_area + $flop_growth) * (1 + $tree_and_repair + $taps) + $macro_area}]
 set core_target [expr {$final_area / ($::env(TARGET_UTILIZATION) / 100.0)}]
 # Keep a margin of eight rows, which is also a whole number of sites
@@ -56,7 +58,7 @@ set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.1f um2, %d flip-flops add %.1f um2 as scan, %.0f%% for tree and repair, %.0f%% for taps" \
+puts [format "floorplan: cells %.1f um2, %d flip-flops add %.1f um2 as scan, %.1f%% for tree and repair, %.1f%% for taps" \
     $cell_area $flops $flop_growth [expr {100 * $tree_and_repair}] [expr {100 * $taps}]]
 puts [format "floorplan: macros %.1f um2, final %.1f um2, core %.1f um2 for %s%%" \
     $macro_area $final_area [expr {$core_width * $core_height}] $::env(TARGET_UTILIZATION)]

@@ -13,6 +13,8 @@ from collections import defaultdict
 # under it. Above 62% legalization starts to cost timing on this kit.
 UTILIZATION_LOW = 53.0
 UTILIZATION_HIGH = 62.0
+# Final utilization, within a point of the outline's target
+FINAL_TOLERANCE = 1.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 HALO_UM = 1.0
@@ -95,7 +97,7 @@ def read_def(path):
     nets = {}
     for statement in sections(text, "NETS"):
         name = statement.split()[0]
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement)
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", statement.split(" + ", 1)[0])
     supply_layers = set()
     for statement in sections(text, "SPECIALNETS"):
         supply_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+)", statement))
@@ -142,7 +144,7 @@ def bus_channel(pin):
     return int(match.group(2)) // widths[match.group(1)]
 
 
-def check_outline(design, sizes):
+def check_outline(design, sizes, final_target=None):
     """Check utilization and aspect."""
     units = design["units"]
     die = design["die"]
@@ -165,8 +167,11 @@ def check_outline(design, sizes):
     utilization = 100.0 * used / core_area
     aspect = height / width
     print(f"     die {width:.3f} x {height:.3f} um, core {core_area:.1f} um2, cells and macros {used:.1f} um2")
-    report(f"utilization {utilization:.1f}% within {UTILIZATION_LOW}..{UTILIZATION_HIGH}%",
-           [] if UTILIZATION_LOW <= utilization <= UTILIZATION_HIGH else [f"utilization {utilization:.1f}%"])
+    low, high = UTILIZATION_LOW, UTILIZATION_HIGH
+    if final_target is not None:
+        low, high = final_target - FINAL_TOLERANCE, final_target + FINAL_TOLERANCE
+    report(f"utilization {utilization:.1f}% within {low}..{high}%",
+           [] if low <= utilization <= high else [f"utilization {utilization:.1f}%"])
     report(f"aspect {aspect:.3f} (height over width)",
            [] if abs(aspect - ASPECT) <= ASPECT_TOLERANCE else [f"aspect {aspect:.3f}, expected {ASPECT}"])
 
@@ -341,12 +346,13 @@ def trace_chains(design, directions):
         return components[source[0]][0].startswith("SDFH") and domain(source[0]) != own
 
     def buffered_loads(net):
-        """Return the loads of a net and of the buffers that it drives."""
+        """Return the loads of a net and of the buffers and inverters that it drives."""
         found = []
         pending = [net]
         while pending:
             for term in loads[pending.pop()]:
-                if re.match(r"(BUF|HB)", components.get(term[0], ("",))[0]) and (term[0], "Y") in net_of:
+                # Repair builds some of its buffers from inverter pairs.
+                if re.match(r"(BUF|HB|INV)", components.get(term[0], ("",))[0]) and (term[0], "Y") in net_of:
                     pending.append(net_of[(term[0], "Y")])
                 else:
                     found.append(term)
@@ -419,6 +425,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--final", action="store_true", help="hold the routed layout to the target utilization")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
@@ -434,7 +441,8 @@ def main():
         print("FAIL the DEF has no rows or no components")
         return 1
 
-    check_outline(design, sizes)
+    final_target = float(settings["TARGET_UTILIZATION"]) if arguments.final else None
+    check_outline(design, sizes, final_target)
     check_macros(design, sizes)
     check_pins(design)
     trace_chains(design, directions)
