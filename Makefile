@@ -42,7 +42,7 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/dinant_dmp.v flow/config.mk tools/flow.mk const
 	flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl
 REPORT_INPUTS := $(RESULTS)/3_place.odb flow/report_place.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
-CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/route.mk flow/clock_trunk.tcl flow/cts_post.tcl \
+CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/route.mk flow/clock_trunk.tcl flow/cts_post.tcl flow/clock_balance.tcl \
 	constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk flow/route_layers.tcl $(ROUTE_HOOKS) \
 	constraints/func.sdc constraints/interfaces.sdc

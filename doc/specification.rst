@@ -728,21 +728,28 @@ Clock tree
 ==========
 
 ``clk_core`` enters at the north-west corner. A placed trunk of large buffers
-(``BUFx16f_ASAP7_75t_L``) on M6 and M7, at double width and spacing, runs east
-from the pin to the die's vertical centre line and down it to a split midway
-between the outer taps, which feeds one split for the two northern taps and one
-for the two southern ones. There are four taps, one in the middle of each
-band's logic area and one in the south strip, and the trunk has a repeater at
-most 75 um of wire apart. The tree builder makes only the leaf trees under the
-taps. The trees behind clock gates are built first, innermost gate first, and
-the free tree of each tap is balanced against them. Trunk buffers stand in the
-logic area, never over a macro.
+(``BUFx16f_ASAP7_75t_L``) on M6 and M7 runs east from the pin to the die's
+vertical centre line and down it to a split, which drives one buffer for each
+of the four taps along a north-south spine. There is one tap in the middle of
+each band's logic area and one in the south strip. The split stands halfway
+along the route from the pin to the farthest tap, and a repeater is placed at
+most every 160 um of wire, so the farthest tap is three buffers from the pin.
+The trunk is routed with a rule of 0.16 um width and double spacing, because
+the width tables of M6 and M7 have no width between 0.032 and 0.16 um.
+
+The tree builder makes only the leaf trees under the taps. The trees behind
+clock gates are built first, innermost gate first. After the SRAM clock pins
+are hung on the register tree, a balancing step measures every sink and sets a
+window of 36 ps on the placement estimate below the latest fixed register. It
+moves late clock gates and SRAM clock buffers to earlier nets of their own
+gating domain, and puts chains of delay buffers in front of early branches.
+Trunk buffers stand in the logic area, never over a macro.
 
 =============================================  ===============================
 Target at SS                                   Value
 =============================================  ===============================
 Insertion delay, every sink                    at most 380 ps
-Trunk, pin to each tap                         about 170 ps, taps within 10 ps
+Trunk, pin to the farthest tap                 about 110 ps
 Leaf trees, tap to sink                        at most 210 ps
 Skew window, flip-flop and SRAM clock pins     60 ps
 SRAM clock pins                                20 to 30 ps ahead of the
@@ -751,9 +758,9 @@ Port registers                                 within 20 ps of the mean
                                                arrival
 =============================================  ===============================
 
-The trunk figure assumes up to seven stages of about 24 ps, each driving up to
-75 um of wire and the next buffer. The SRAM clock advance helps write hold and read setup and
-costs only write setup, where the write bus has room. The SRAM clock pins are
+The nearer taps arrive early and are delayed by the balancing step. The SRAM
+clock advance helps write hold and read setup and costs only write setup, where
+the write bus has room. The SRAM clock pins are
 hung on the register tree after it is built, rather than on a tree of their
 own, so that their advance is set against the flip-flops beside them.
 

@@ -93,12 +93,16 @@ if {[llength $taps] != 4} {
     error "trunk: the split assumes four taps, found [llength $taps]"
 }
 
-# Split points
-# The root splits midway between the outer taps, then once for the north pair and once for the south pair.
-set split [clear_of_macros $centre_x [expr {([lindex $taps 0 1] + [lindex $taps 3 1]) / 2.0}]]
-set north [clear_of_macros $centre_x [expr {([lindex $taps 0 1] + [lindex $taps 1 1]) / 2.0}]]
-set south [clear_of_macros $centre_x [expr {([lindex $taps 2 1] + [lindex $taps 3 1]) / 2.0}]]
-puts [format "trunk: split at %.1f %.1f, north %.1f %.1f, south %.1f %.1f" {*}$split {*}$north {*}$south]
+# Split point
+# The split drives every tap buffer along one north-south spine. It stands halfway along the route from the pin to
+# the farthest tap, so that the pin's buffer and the split each drive about half of that route and the farthest tap
+# is three buffers from the pin. The taps nearer the pin come early and are delayed once the trees are built.
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set pin_point [list [expr {[$pin_box xMax] / double($dbu) + 1.0}] [expr {[$pin_box yMin] / double($dbu) - 1.0}]]
+set across [expr {abs($centre_x - [lindex $pin_point 0])}]
+set farthest [expr {$across + [lindex $pin_point 1] - [lindex $taps end 1]}]
+set split [clear_of_macros $centre_x [expr {[lindex $pin_point 1] - max($farthest / 2.0 - $across, 0.0)}]]
+puts [format "trunk: split at %.1f %.1f" {*}$split]
 
 # Make a placed trunk buffer that drives a new net
 set trunk_count 0
@@ -119,13 +123,13 @@ proc trunk_buffer {x y input} {
     return $net
 }
 
-# Run a leg along the x axis first, with a repeater every 75 um of wire at most
-# Each stage then drives about 75 um of M6 or M7 and the next buffer.
+# Run a leg along the x axis first, with a repeater every 160 um of wire at most
+# A BUFx16f stage costs more at SS than 160 um of the trunk's wide M7 after it, so the repeaters stand far apart.
 proc trunk_leg {net from to} {
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set stages [expr {int(ceil($length / 75.0)) - 1}]
+    set stages [expr {int(ceil($length / 160.0)) - 1}]
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set along [expr {$length * $stage / ($stages + 1.0)}]
         if {$along <= abs($x1 - $x0)} {
@@ -140,8 +144,6 @@ proc trunk_leg {net from to} {
 
 # Build the trunk from the pin
 set root_net [$block findNet clk_core]
-set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
-set pin_point [list [expr {[$pin_box xMax] / double($dbu) + 1.0}] [expr {[$pin_box yMin] / double($dbu) - 1.0}]]
 set sinks [lmap iterm [$root_net getITerms] {list [$iterm getInst] [$iterm getMTerm]}]
 foreach iterm [$root_net getITerms] {
     $iterm disconnect
@@ -149,12 +151,9 @@ foreach iterm [$root_net getITerms] {
 set net [trunk_buffer {*}$pin_point $root_net]
 set split_net [trunk_buffer {*}$split [trunk_leg $net $pin_point $split]]
 set tap_nets {}
-foreach {half first second} [list $north 0 1 $south 2 3] {
-    set half_net [trunk_buffer {*}$half [trunk_leg $split_net $split $half]]
-    foreach index [list $first $second] {
-        set tap [lindex $taps $index]
-        dict set tap_nets $index [trunk_buffer {*}$tap [trunk_leg $half_net $half $tap]]
-    }
+foreach index {0 1 2 3} {
+    set tap [lindex $taps $index]
+    dict set tap_nets $index [trunk_buffer {*}$tap [trunk_leg $split_net $split $tap]]
 }
 puts "trunk: $trunk_count buffers"
 
@@ -177,10 +176,12 @@ foreach sink $sinks {
 }
 puts "trunk: sinks on the taps $loads"
 
-# Give the trunk double width and spacing
-# Only the trunk gets the rule, and the routing stages keep it on M6 and M7. The leaf trees get none.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-set trunk_names [list [$root_net getName]]
+# Give the trunk wide wires and double spacing
+# Only the trunk gets the rule, and the routing stages keep it on M6 and M7. The leaf trees get none. The width
+# tables of M6 and M7 go from 0.032 to 0.16 um, so a double width is not legal and the router would draw the trunk
+# at the least width. The stub from the pin keeps the default rule, since a wide wire there reaches the die's edge.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 *2}
+set trunk_names {}
 foreach net $::trunk_nets {
     if {$net ni $tap_nets} {
         lappend trunk_names [$net getName]

@@ -127,12 +127,47 @@ close $report
 puts "cts: [llength $hung] SRAMs hung on the register tree"
 report_clock_latency
 
+# Balance the tree
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Give each analyzer output a driver of its own
+# The inverter after an output register also feeds the checker inside the slice. Hold repair towards the checker
+# then put its buffers in front of that shared inverter, and they cost the port path up to 150 ps at SS. A copy of
+# the inverter for the output buffer alone keeps those buffers off the port path.
+set port_drivers 0
+foreach port [get_ports {tx_*}] {
+    set port_net [$block findNet [get_name $port]]
+    if {$port_net eq "NULL"} continue
+    set output_buffer [driver_of $port_net]
+    if {$output_buffer eq "NULL" || ![string match BUF* [[$output_buffer getMaster] getName]]} continue
+    set buffer_input [$output_buffer findITerm A]
+    set shared_net [$buffer_input getNet]
+    set shared [driver_of $shared_net]
+    if {$shared eq "NULL" || [llength [$shared_net getITerms]] < 3
+        || ![regexp {^(INV|BUF)} [[$shared getMaster] getName]]} continue
+    set copy [odb::dbInst_create $block [$shared getMaster] port_drive_$port_drivers]
+    lassign [$shared getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$shared findITerm A] getNet]
+    set net [odb::dbNet_create $block port_drive_$port_drivers]
+    [$copy findITerm Y] connect $net
+    $buffer_input disconnect
+    $buffer_input connect $net
+    incr port_drivers
+}
+puts "cts: $port_drivers analyzer outputs given a driver of their own"
+
 # Read the constraints again with the tree built
 # The port budgets count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Let hold repair use the kit's hold buffers
+# They give about twice the delay of a BUFx2 for less area, and the platform's bar on its weakest cells also covers them.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
 # Repair setup and hold at both corners
 repair_timing_helper
@@ -168,12 +203,15 @@ unset_path_exceptions -hold -from $other_inputs
 puts "cts: shift mode after repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # Return to functional mode and compare
+# Hold counts as worse only below the repair's own margin, because a hold buffer on a scan input can take a few
+# tenths of a picosecond from a functional path that still keeps that margin.
 read_sdc $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [format "cts: functional setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" [worst_slack -max] $functional_setup \
     [worst_slack -min] $functional_hold]
-if {[worst_slack -max] < $functional_setup - 0.1 || [worst_slack -min] < $functional_hold - 0.1} {
+if {[worst_slack -max] < $functional_setup - 0.1
+    || [worst_slack -min] < min($functional_hold, $::env(HOLD_SLACK_MARGIN)) - 0.1} {
     error "cts: the shift-mode hold repair made functional timing worse"
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

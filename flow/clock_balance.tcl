@@ -1,0 +1,408 @@
+# Core clock balance
+
+# Return the clock input and output pins of a tree buffer or clock gate
+proc clock_pins {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        return [list [$inst findITerm CLK] [$inst findITerm GCLK]]
+    }
+    if {[string match BUF* $master]} {
+        return [list [$inst findITerm A] [$inst findITerm Y]]
+    }
+    return {}
+}
+
+# Return the late arrival at the slow corner on a pin
+proc pin_arrival {iterm} {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+# Read the tree of clk_core from the pin down
+# Each net gets its driver, the cells and sinks it drives, and its domain, the list of clock gates above it. A cell
+# may move only to a net of its own domain, or the gating would change.
+proc read_clock_tree {} {
+    global clock_order clock_driver clock_cells clock_sinks clock_domain
+    array unset clock_driver
+    array unset clock_cells
+    array unset clock_sinks
+    array unset clock_domain
+    set root [[ord::get_db_block] findNet clk_core]
+    set clock_order [list $root]
+    set clock_driver([$root getName]) NULL
+    set clock_domain([$root getName]) {}
+    for {set index 0} {$index < [llength $clock_order]} {incr index} {
+        set net [lindex $clock_order $index]
+        set name [$net getName]
+        set clock_cells($name) {}
+        set clock_sinks($name) {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
+            set inst [$iterm getInst]
+            set pins [clock_pins $inst]
+            if {[llength $pins] && [lindex $pins 0] eq $iterm} {
+                set child [[lindex $pins 1] getNet]
+                if {$child eq "NULL"} continue
+                lappend clock_cells($name) $inst
+                lappend clock_order $child
+                set clock_driver([$child getName]) $inst
+                set clock_domain([$child getName]) $clock_domain($name)
+                if {[string match ICG* [[$inst getMaster] getName]]} {
+                    lappend clock_domain([$child getName]) [$inst getName]
+                }
+            } elseif {[$iterm isClocked] && ![llength $pins]} {
+                lappend clock_sinks($name) $iterm
+            }
+        }
+    }
+}
+
+# Measure the earliest and latest sink below each net, bottom up
+proc measure_clock_tree {} {
+    global clock_order clock_cells clock_sinks clock_low clock_high
+    estimate_parasitics -placement
+    array unset clock_low
+    array unset clock_high
+    foreach net [lreverse $clock_order] {
+        set name [$net getName]
+        set low 1e30
+        set high -1e30
+        foreach iterm $clock_sinks($name) {
+            set arrival [pin_arrival $iterm]
+            set low [expr {min($low, $arrival)}]
+            set high [expr {max($high, $arrival)}]
+        }
+        foreach inst $clock_cells($name) {
+            set child [[lindex [clock_pins $inst] 1] getNet]
+            set low [expr {min($low, $clock_low([$child getName]))}]
+            set high [expr {max($high, $clock_high([$child getName]))}]
+        }
+        set clock_low($name) $low
+        set clock_high($name) $high
+    }
+}
+
+# Return true for the pin's net and the trunk nets above the taps
+proc is_trunk_net {name} {
+    global clock_driver clock_cells
+    set driver $clock_driver($name)
+    if {$driver eq "NULL"} {
+        return 1
+    }
+    if {![string match clk_trunk_* [$driver getName]]} {
+        return 0
+    }
+    foreach inst $clock_cells($name) {
+        if {[string match clk_trunk_* [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Return the distance in microns between two instances
+proc distance {first second} {
+    lassign [$first getOrigin] x0 y0
+    lassign [$second getOrigin] x1 y1
+    expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# Return the aim for an SRAM's clock pins below a net, or an empty string where the net clocks more than one macro
+# An SRAM aims at 25 ps ahead of the mean arrival of the registers that write it, as far as the window allows.
+proc sram_aim {net window_start window_end} {
+    set macros [lsort -unique [lmap pin [sinks_below $net] {[$pin getInst] getName}]]
+    if {[llength $macros] != 1 || ![[[[ord::get_db_block] findInst [lindex $macros 0]] getMaster] isBlock]} {
+        return ""
+    }
+    set total 0.0
+    set count 0
+    foreach bus {waddr_in wdata_in wmask_in} {
+        foreach pin [get_fanin -to [get_pins [lindex $macros 0]/${bus}*] -startpoints_only -flat] {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    if {!$count} {
+        return ""
+    }
+    expr {min(max($total / $count - 25.0, $window_start + 3.0), $window_end - 3.0)}
+}
+
+# Return the sink pins below a net
+proc sinks_below {net} {
+    global clock_cells clock_sinks
+    set found $clock_sinks([$net getName])
+    foreach inst $clock_cells([$net getName]) {
+        lappend found {*}[sinks_below [[lindex [clock_pins $inst] 1] getNet]]
+    }
+    return $found
+}
+
+# Return the earliest and latest arrival on a list of pins
+proc arrival_range {pins} {
+    set arrivals [lsort -real [lmap pin $pins {pin_arrival $pin}]]
+    list [lindex $arrivals 0] [lindex $arrivals end]
+}
+
+# Hang a tree cell on a net, fed through a new BUFx12f beside one of the net's loads or straight
+# Fed, the long wire to the cell hangs on the new buffer and not on a tree net that clocks other registers.
+proc hang_cell {inst net load fed} {
+    global delay_count
+    set input [lindex [clock_pins $inst] 0]
+    $input disconnect
+    if {!$fed} {
+        $input connect $net
+        return NULL
+    }
+    set block [ord::get_db_block]
+    set name clk_delay_$delay_count
+    incr delay_count
+    set feeder [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${name}_buf]
+    lassign [[$load getInst] getOrigin] x y
+    $feeder setLocation $x $y
+    $feeder setPlacementStatus PLACED
+    [$feeder findITerm A] connect $net
+    set fed_net [odb::dbNet_create $block $name]
+    $fed_net setSigType CLOCK
+    [$feeder findITerm Y] connect $fed_net
+    $input connect $fed_net
+    return $feeder
+}
+
+# Give a tree cell back its net
+proc unhang_cell {inst feeder net} {
+    set input [lindex [clock_pins $inst] 0]
+    set fed_net [$input getNet]
+    $input disconnect
+    $input connect $net
+    if {$feeder ne "NULL"} {
+        odb::dbInst_destroy $feeder
+        odb::dbNet_destroy $fed_net
+    }
+}
+
+# Bring a late gate or SRAM buffer earlier
+# The candidates are the nets of the cell's own domain that have a load within 60 um, taken by the arrival at that
+# load plus 17 ps for a feeding buffer and 0.1 ps/um for the wire beyond it. The four latest that are not much later
+# than wanted are each tried fed and straight, and measured. A try is scored by how far the cell's last sink lies
+# past the window or its aim and by how much it delays the latest sink of the tree, because a straight wire also
+# slows the registers on the net it joins. The best try is kept if it gains 2 ps, and delay buffers make up the rest.
+proc hang_earlier {inst aim window_end all_pins} {
+    global clock_order clock_driver clock_cells clock_sinks clock_domain
+    lassign [clock_pins $inst] input output
+    set net [$input getNet]
+    set pins [sinks_below [$output getNet]]
+    lassign [arrival_range $pins] low high
+    set wanted [expr {[pin_arrival $input] + $aim - ($low + $high) / 2.0}]
+    set latest [lindex [arrival_range $all_pins] 1]
+    set weight [expr {[string match clk_sram_* [$inst getName]] ? 1.0 : 0.1}]
+    set centre [expr {($low + $high) / 2.0}]
+    set before [expr {max($high - $window_end, 0.0) + $weight * max($centre - $aim, 0.0)
+        + 0.05 * max($aim - $centre, 0.0)}]
+    set candidates {}
+    foreach candidate $clock_order {
+        set name [$candidate getName]
+        set driver $clock_driver($name)
+        if {$candidate eq $net || $candidate eq [$output getNet] || [is_trunk_net $name]
+            || $clock_domain($name) ne $clock_domain([$net getName]) || [string match clk_sram_* [$driver getName]]} {
+            continue
+        }
+        set span 1e30
+        foreach load [concat $clock_sinks($name) [lmap cell $clock_cells($name) {lindex [clock_pins $cell] 0}]] {
+            set load_span [distance [$load getInst] $inst]
+            if {$load_span < $span} {
+                set span $load_span
+                set nearest $load
+            }
+        }
+        set arrival [expr {[pin_arrival $nearest] + 17.0 + 0.1 * $span}]
+        if {$span <= 60.0 && $arrival <= $wanted + 10.0} {
+            lappend candidates [list $candidate $nearest $arrival]
+        }
+    }
+    set best ""
+    foreach candidate [lrange [lsort -real -decreasing -index 2 $candidates] 0 3] {
+        lassign $candidate candidate_net load
+        foreach fed {1 0} {
+            set feeder [hang_cell $inst $candidate_net $load $fed]
+            estimate_parasitics -placement
+            lassign [arrival_range $pins] new_low new_high
+            set centre [expr {($new_low + $new_high) / 2.0}]
+            set score [expr {max($new_high - $window_end, 0.0) + $weight * max($centre - $aim, 0.0)
+                + 0.05 * max($aim - $centre, 0.0) + 10.0 * max([lindex [arrival_range $all_pins] 1] - $latest, 0.0)}]
+            if {$best eq "" || $score < [lindex $best 4]} {
+                set best [list $candidate_net $load $fed $centre $score]
+            }
+            unhang_cell $inst $feeder $net
+        }
+    }
+    estimate_parasitics -placement
+    if {$best eq "" || [lindex $best 4] > $before - 2.0} {
+        return ""
+    }
+    set feeder [hang_cell $inst {*}[lrange $best 0 2]]
+    if {$feeder ne "NULL"} {
+        $feeder setDoNotTouch 1
+    }
+    estimate_parasitics -placement
+    return $best
+}
+
+# Put a chain of delay buffers in front of a tree cell
+# A trunk net is held with dont_touch, which also bars new connections, so the hold is lifted for the edit.
+proc insert_delay {inst master count} {
+    global delay_count
+    set block [ord::get_db_block]
+    set input [lindex [clock_pins $inst] 0]
+    set net [$input getNet]
+    set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    set first $net
+    lassign [$inst getOrigin] x y
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set name clk_delay_$delay_count
+        incr delay_count
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        $buffer setDoNotTouch 1
+    }
+    $input disconnect
+    $input connect $net
+    $first setDoNotTouch [lindex $held 0]
+    $inst setDoNotTouch [lindex $held 1]
+}
+
+# Share the tree with the procs above
+# The flow sources the post-tree hook inside a proc.
+global clock_order clock_driver clock_cells clock_sinks clock_domain clock_low clock_high delay_count
+set delay_count 0
+set report [open $::env(REPORTS_DIR)/clock_balance.txt w]
+
+# Measure the tree as built
+read_clock_tree
+measure_clock_tree
+puts [format "balance: clk_core sinks %.1f to %.1f ps before balancing" $clock_low(clk_core) $clock_high(clk_core)]
+puts $report [format "Before balancing: clk_core sinks %.1f to %.1f ps" $clock_low(clk_core) $clock_high(clk_core)]
+
+# Sort the tree cells
+# Gates on a tap net stay where the tree builder put them, and they, the registers below them and the ungated
+# registers are fixed. The other gates and the SRAM buffers may move to another net of their domain.
+set movable_cells {}
+set fixed_pins {}
+array set below_movable {}
+foreach net $clock_order {
+    set name [$net getName]
+    if {![info exists below_movable($name)]} {
+        set below_movable($name) 0
+    }
+    if {!$below_movable($name)} {
+        lappend fixed_pins {*}$clock_sinks($name)
+    }
+    foreach inst $clock_cells($name) {
+        set gate [expr {[string match ICG* [[$inst getMaster] getName]]
+            && ![string match clk_trunk_* [$clock_driver($name) getName]]}]
+        set movable [expr {![is_trunk_net $name] && ([string match clk_sram_* [$inst getName]] || $gate)}]
+        if {$movable} {
+            lappend movable_cells $inst
+        }
+        set below_movable([[[lindex [clock_pins $inst] 1] getNet] getName]) [expr {$below_movable($name) || $movable}]
+    }
+}
+
+# Set the window below the latest fixed register
+# The window is 36 ps wide on the placed estimate. Extraction moved single branches by up to 12 ps against the
+# mean, which keeps the routed window inside the specification's 60 ps with room for sign-off's parasitics.
+set window_end [lindex [arrival_range $fixed_pins] 1]
+set window_start [expr {$window_end - 36.0}]
+puts [format "balance: window %.1f to %.1f ps, %d gates and SRAM buffers may move" $window_start $window_end \
+    [llength $movable_cells]]
+set all_pins [sinks_below [[ord::get_db_block] findNet clk_core]]
+
+# Bring the late gates and SRAM buffers earlier
+# The registers of a gate aim at the middle of the window.
+foreach inst $movable_cells {
+    set child [[lindex [clock_pins $inst] 1] getNet]
+    set aim [sram_aim $child $window_start $window_end]
+    if {$aim eq ""} {
+        set aim [expr {($window_start + $window_end) / 2.0}]
+    }
+    if {($clock_low([$child getName]) + $clock_high([$child getName])) / 2.0 < $aim + 4.0} continue
+    set from [[[lindex [clock_pins $inst] 0] getNet] getName]
+    set best [hang_earlier $inst $aim $window_end $all_pins]
+    if {$best ne ""} {
+        set line "%s %s from %s, was on %s with sinks %.1f to %.1f ps, now %.1f ps in the middle, aim %.1f ps"
+        set how [expr {[lindex $best 2] ? "fed" : "hung"}]
+        puts $report [format $line [$inst getName] $how [[lindex $best 0] getName] $from $clock_low([$child getName]) \
+            $clock_high([$child getName]) [lindex $best 3] $aim]
+    }
+}
+read_clock_tree
+measure_clock_tree
+
+# Set the window again below the latest sink
+# A gate that no net within reach brings into the window moves its end.
+set window_end $clock_high(clk_core)
+set window_start [expr {$window_end - 36.0}]
+puts [format "balance: clk_core sinks %.1f to %.1f ps after the moves, window %.1f to %.1f ps" $clock_low(clk_core) \
+    $clock_high(clk_core) $window_start $window_end]
+
+# Delay the early branches, from the taps down
+# A branch whose sinks all fit later in the window, or nearer its aim for a branch to one SRAM, gets a chain of
+# delay buffers in front of its driver, the highest such branch first. Each step is the top of the delays measured
+# for one buffer in front of a tree cell at SS, and a cell that drives registers adds 4 ps through its slower input,
+# so a round falls short rather than over. Three rounds, each measured again, make up the shortfall.
+set delay_steps {BUFx6f_ASAP7_75t_L 17.0 BUFx4f_ASAP7_75t_L 19.0 BUFx3_ASAP7_75t_L 21.0 BUFx2_ASAP7_75t_L 25.0}
+for {set round 1} {$round <= 3} {incr round} {
+    array unset shift
+    set inserted 0
+    foreach net $clock_order {
+        set name [$net getName]
+        if {![info exists shift($name)]} {
+            set shift($name) 0.0
+        }
+        foreach inst $clock_cells($name) {
+            set child [[lindex [clock_pins $inst] 1] getNet]
+            set shift([$child getName]) $shift($name)
+            if {[is_trunk_net $name] && [is_trunk_net [$child getName]]} continue
+            set start $window_start
+            set end $window_end
+            set aim [sram_aim $child $window_start $window_end]
+            if {$aim ne ""} {
+                set start [expr {$aim - 3.0}]
+                set end [expr {$aim + 3.0}]
+            }
+            set need [expr {$start - $clock_low([$child getName]) - $shift($name)}]
+            set room [expr {$end - $clock_high([$child getName]) - $shift($name)}]
+            if {$need <= 0.0 || $room < $need - 4.0} continue
+            set extra [expr {[llength $clock_sinks([$child getName])] ? 4.0 : 0.0}]
+            set best ""
+            foreach {master delay} $delay_steps {
+                for {set count 1} {$count <= 3} {incr count} {
+                    set added [expr {$count * ($delay + $extra)}]
+                    set miss [expr {abs($added - ($need + $room) / 2.0)}]
+                    if {$added >= $need - 2.0 && $added <= $room + 2.0 && ($best eq "" || $miss < [lindex $best 3])} {
+                        set best [list $master $count $added $miss]
+                    }
+                }
+            }
+            if {$best ne ""} {
+                insert_delay $inst [lindex $best 0] [lindex $best 1]
+                incr inserted [lindex $best 1]
+                set shift([$child getName]) [expr {$shift($name) + [lindex $best 2]}]
+            }
+        }
+    }
+    read_clock_tree
+    measure_clock_tree
+    puts [format "balance: round %d, %d delay buffers, clk_core sinks %.1f to %.1f ps" $round $inserted \
+        $clock_low(clk_core) $clock_high(clk_core)]
+    puts $report [format "Round %d: %d delay buffers, clk_core sinks %.1f to %.1f ps" $round $inserted \
+        $clock_low(clk_core) $clock_high(clk_core)]
+    if {!$inserted} break
+}
+close $report
