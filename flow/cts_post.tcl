@@ -145,7 +145,7 @@ foreach port [get_ports {tx_*}] {
     set shared [driver_of $shared_net]
     if {$shared eq "NULL" || [llength [$shared_net getITerms]] < 3
         || ![regexp {^(INV|BUF)} [[$shared getMaster] getName]]} continue
-    set copy [odb::dbInst_create $block [$shared getMaster] port_drive_$port_drivers]
+    set copy [odb::dbInst_create $block [$shared getMaster] port_driver_$port_drivers]
     lassign [$shared getLocation] x y
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
@@ -157,6 +157,18 @@ foreach port [get_ports {tx_*}] {
     incr port_drivers
 }
 puts "cts: $port_drivers analyzer outputs given a driver of their own"
+
+# Repair slew on the scan nets in shift mode
+# Functional mode holds scan_in and scan_en constant, and a constant net has no slew, so no repair so far has seen
+# them. A chain's first flip-flop can stand 250 um from its input buffer, and sign-off measured 0.35 ns there. The
+# shift SDC is read over the functional one, as for the hold repair below, and scan_en is freed for this repair only.
+unset_case_analysis [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+read_sdc $::env(SHIFT_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 
 # Read the constraints again with the tree built
 # The port budgets count from the mean clock arrival at the registers, which exists only now.

@@ -13,6 +13,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 5
 # Repair setup to 15 ps at global route, because routing moved the counter carry paths by up to 7 ps either way.
 export SETUP_SLACK_MARGIN = 15
+# Repair slew to 10% under the limit, because sign-off's extraction put two scan-enable pins 1% over it.
+export SLEW_MARGIN = 10
 # Shift mode mends hold from the scan inputs after the tree and again on the routed wires.
 export SHIFT_HOLD_MARGIN = 15
 export SHIFT_ROUTED_HOLD_MARGIN = 8
