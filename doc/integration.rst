@@ -183,16 +183,18 @@ pins within the chip's budget less the block's own measured drop. The
 specification gives the power estimate used for the grid.
 
 
-Provisional items
-=================
+Fixed and provisional items
+===========================
 
-The following may change before the layout is frozen:
+The RTL is frozen with ``NUM_CHANNELS`` = 3, and the outline is fixed at
+158.922 x 254.340 um. The pin sides and order stay as the pin table gives them.
+The insertion delay, the power and the IR drop in the README are measured on
+the routed layout.
 
-* ``NUM_CHANNELS`` is 3, set from the first synthesis. The pin list stays the
-  same at any value.
-* The outline and the pin coordinates, which are fixed at RTL freeze from the
-  synthesized area.
-* The insertion delay, the power and the IR drop, which are estimates until the
-  routed layout is measured.
+The following remain estimates:
+
 * Every figure that rests on the macros' typical-only view, and the macros'
   layout, which the GDS holds as empty cells.
+* The power and the IR drop, which take each macro's power from its view's
+  clock-pin energy and the specification's 3 mW, because the view has no
+  other power data.

@@ -610,48 +610,50 @@ The outline is a portrait rectangle, 1 wide by 1.6 high, at 58% utilization of
 the final layout. The flow's floorplan script sizes it from the synthesized
 netlist:
 
-   A_core = (1.07 x (A_cells + A_scan) + A_macros) / 0.58
+   A_core = (1.137 x (A_cells + A_scan) + A_macros) / 0.58
 
-where 5% allows for the clock tree and repair and 2% for the tap cells. With
-the three-channel netlist of the first synthesis:
+where 11.5% allows for the clock tree, timing repair and hold buffers and 2.2%
+for the tap cells. These are the growth from the scan netlist to the routed
+layout that the first routed layouts showed, where a first guess of 7% had
+ended at 60.4% routed. With the three-channel netlist:
 
 ===================  ==========================================  ==============
 Term                 Basis                                       Value
 ===================  ==========================================  ==============
 A_cells              synthesized standard cells                  12,356 um2
 A_scan               19,547 flip-flops swapped for scan twins    1,425 um2
-1.07 x cells         tree, repair and taps                       14,745 um2
+1.137 x cells        tree, repair and taps                       15,669 um2
 A_macros             24 macros of 8.36 x 33.6 um                 6,742 um2
-Final area           cells and macros                            21,487 um2
-A_core               at 58%                                      37,067 um2
+Final area           cells and macros                            22,410 um2
+A_core               at 58%                                      38,654 um2
 ===================  ==========================================  ==============
 
 Width W = sqrt(A_core / 1.6) and height 1.6 W, snapped to the site and row
-grid, give a core of 151.362 x 244.890 um (907 rows) and, with 2.16 um on each
-side for pin access, a die of 155.682 x 249.210 um (1.601). These figures are
-provisional until RTL freeze, when the outline is fixed by the same formula.
-The four-channel estimate of the architecture, 41,000 um2 of core, fell to
-these figures with the change to three channels.
+grid, give a core of 154.602 x 250.020 um (926 rows of 2,863 sites) and, with
+2.16 um on each side for pin access, a die of 158.922 x 254.340 um (1.600).
+This outline is fixed at RTL freeze. The routed layout fills 57.9% of the core,
+tap cells included.
 
 Bands and south strip
 ---------------------
 
 The core is cut into a south strip and one band per channel above it, channel 0
 at the north. The strip holds the register port, the bus root, the reset
-synchronizers and the scan pins, and takes 40 rows (10.80 um). Channel 3 is not
+synchronizers and the scan pins, and takes at least 40 rows. Channel 3 is not
 built, but its 144 framer and 141 analyzer pins keep their place in tributary
 order, so a pin group of 72 rows (19.44 um, 2.5 M4 tracks a pin plus 1 um
-margins) lies between band 2 and the strip. The 907 rows of the core leave
-(907 - 40 - 72) / 3 = 265 rows, 71.55 um, for each band:
+margins) lies between band 2 and the strip. The 926 rows of the core leave
+(926 - 40 - 72) / 3 = 271 rows, 73.17 um, for each band, and the strip takes
+the 41 rows left (11.07 um):
 
 =========  ====================
 Region     y in the die (um)
 =========  ====================
-Band 0     175.50 to 247.05
-Band 1     103.95 to 175.50
-Band 2     32.40 to 103.95
-Pins of 3  12.96 to 32.40
-Strip      2.16 to 12.96
+Band 0     179.01 to 252.18
+Band 1     105.84 to 179.01
+Band 2     32.67 to 105.84
+Pins of 3  13.23 to 32.67
+Strip      2.16 to 13.23
 =========  ====================
 
 In a band the data flow west to east. The demapper sits at the west beside its
@@ -676,8 +678,8 @@ Dimension                                Value
 Pair width                               2 x 8.36 + 6.048 = 22.842 um
 Channel between the macros of a pair     6.048 um (28 sites)
 Gap between pairs                        3.996 um
-Row                                      from x = 38.07 um, 103.4 um long
-Logic area under the row                 71.55 - 33.6 - 1 = 36.9 um high
+Row                                      from x = 41.31 um, 103.4 um long
+Logic area under the row                 73.17 - 33.6 - 1 = 38.57 um high
 =======================================  =====================================
 
 Tap cells in the 6 um channels must be placed by the floorplan script, because
@@ -705,10 +707,10 @@ South     register port, ``clk_reg``, resets, scan      151      M5
 
 A channel has 144 framer pins (128 + 1 + 1 + 14) and 141 analyzer pins
 (132 + 1 + 8), all within its own band or pin group, 1 um clear of each end.
-A band offers 69.55 um to 144 pins, 0.48 um or ten M4 tracks of 48 nm a pin,
+A band offers 71.17 um to 144 pins, 0.49 um or ten M4 tracks of 48 nm a pin,
 and channel 3's pin group 17.44 um, 2.5 tracks a pin. The pin placer spaces
 pins at least two tracks apart within those spans, in the order that keeps
-wires short. The south edge offers 151 um to 151 pins on M5. M4 is horizontal
+wires short. The south edge offers 154 um to 151 pins on M5. M4 is horizontal
 and M5 vertical in the kit, so these are the layers that leave the west, east
 and south edges.
 
@@ -913,14 +915,22 @@ Leakage at 100 C                                   82,417 cells      1
 Total                                                                123
 =================================================  ================  =======
 
-The total draws about 195 mA. It is provisional until the power check reports
-the routed netlist on the workload run's activity. The static IR drop must stay
-within 3% on each rail, 18.9 mV of 0.63 V, at the workload's power.
+The total draws about 195 mA. The power check of the routed netlist on the
+workload run's activity gives 317.1 mW, of which the macros take 265.8 mW. The
+macros' view has a clock-pin energy of 1.345 pJ on each edge of both clock
+pins, which the check counts on top of the 3 mW of the estimate, so each macro
+takes about 11 mW. The static IR drop must stay within 3% on each rail,
+18.9 mV of 0.63 V, at the workload's power.
 
 The M9 stripes feed the rails through via stacks. A rail between two stacks a
 distance L apart drops J R L^2 / 8, with about 1.4 uA/um of rail current
 (195 mA over 37,067 um2 and 0.27 um rows) and about 28 ohm/um for the M1 and M2
 rails together, so a stripe pitch near 20 um keeps the rail share near 2 mV.
+
+The macros draw most of the current through their M4 pins, so M5 straps stand
+at 2.7 um, half the M6 pitch, and every macro has two or three straps of each
+net over its pins. The routed layout drops 2.21% on VDD and 2.03% on VSS at
+317 mW.
 
 
 Cell mix
@@ -928,20 +938,21 @@ Cell mix
 
 SLVT cells may be at most 25% of the cells (about 20,600 of 82,417). They are
 kept for the pointer loop and the few other paths that placed timing shows
-short. Placement of the three-channel netlist used 4.1% SLVT cells.
+short. Placement of the three-channel netlist used 4.1% SLVT cells, and the
+routed layout uses 2.57%.
 
 Hold buffers must stay under 7% of the cell area (about 965 um2 of the
 13,781 um2 of cells with scan). The estimate is 3.6%: one
 ``HB1xp67_ASAP7_75t_L`` (0.058 um2) on each of the 3,504 macro data, mask,
 address and enable inputs (203 um2, 1.5%) and on a quarter of the 19,547 scan
-hops (283 um2, 2.1%).
+hops (283 um2, 2.1%). The routed layout has 5.71% (11,359 buffers of
+875.9 um2).
 
 
-Provisional figures
-===================
+Measured figures
+================
 
-The outline, the bands, the macro row's position, the pin coordinates, the trunk
-length and delay, the power estimate and the hold-buffer estimate rest on the
-cell estimate and the kit's typical-only macro view. The outline is fixed at RTL
-freeze from the synthesized area, and the others are replaced by the figures of
-the first routed layout.
+The outline, the bands, the macro row's position and the pin coordinates are
+fixed at RTL freeze. The power, the IR drop and the cell shares above are
+those of the routed layout. Every figure that rests on the kit's
+typical-only macro view (macro timing, macro power) remains an estimate.

@@ -4,8 +4,9 @@ Runs
 Each row is a run that decided something. The records beside this table give
 the cause, the fix and the figures. Timing is at SS for setup and FF for hold,
 with ideal clocks until the clock tree exists. Overflow is the global-route
-overflow, DRC the router's violation count, and area the design area of cells
-and macros.
+overflow in gcell edges over their adjusted capacity (in the last run each of
+them still had free tracks), DRC the router's violation count, and area the
+design area of cells and macros.
 
 ==========================  ===========  ========  ========  ========  ========  =====  ==========
 Run                         Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
@@ -18,6 +19,8 @@ placement-three-rvt         placement    -71.5     n/a       +0.1      n/a      
 placement-three-channels    placement    +9.8      0         -10.3     n/a       n/a    21,140
 route-first-signoff         sign-off     +14.6     0         -34.8     0         0      22,086
 route-second-signoff        sign-off     +27.4     0         +5.6      0         0      22,109
+outline-and-grid            sign-off     +12.5     0         +5.2      0         0      22,442
+clock-tree-balance          sign-off     +19.1     0         +5.8      48        0      22,090
 ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 The picture ``placed.png`` is made from the placed layout by ``make picture``,
