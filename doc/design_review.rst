@@ -182,3 +182,67 @@ stands, and each is handled as the table says.
        ``rst_core_n`` rises. An answered request has fallen before the core
        looks again, and an unanswered one is still served.
      - ``+test=core_reset``
+
+
+Clock tree change
+=================
+
+The clock tree was changed after the first routed layouts: one split on a
+north-south spine, repeaters up to 160 um apart, a trunk rule of 0.16 um
+width, a balancing step after the SRAMs are hung, and the kit's hold buffers
+for hold repair. The changed Clock tree and Timing budgets sections were then
+reviewed against the requirements alone, by a review that had no part in the
+change and saw nothing else of the design. Its cases, and what the routed
+layout showed for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - What the design does
+     - Covered by
+   * - DR-15
+     - high
+     - The macro budgets left out the 5% derate. The read data path has
+       342 ps, not 380 ps, and the register to macro input path, the pointer
+       loop included, 457 ps, not 470 ps.
+     - The budget table now carries the derate. The routed layout meets both
+       paths in sign-off with 5% OCV, with 44.2 ps of worst setup slack into
+       the macros and 275.2 ps out of them at SS.
+     - Sign-off ``slack``, the clock report
+   * - DR-16
+     - medium
+     - Paths between units or taps see the whole window and about 310 ps of
+       unshared clock on each side, so they have 438 ps, not 460 ps.
+     - The budget table has a row for them. The routed layout has +19.1 ps
+       of worst setup slack at SS.
+     - Sign-off ``slack``
+   * - DR-17
+     - medium
+     - Write hold at FF used the advance as it is at SS. At FF the advance is
+       about 9 ps, and the derate adds 9 ps, so the data need 63 ps after the
+       clock, not 43 ps, and more hold buffers than estimated.
+     - The derivation is corrected. Hold repair closes write hold at 9.8 ps
+       worst at FF, and all hold buffers take 5.71% of cell area.
+     - The clock report, the cell-share check
+   * - DR-18
+     - high
+     - An SRAM set 20 to 30 ps ahead of write registers that sit at the early
+       end of the 36 ps window falls outside the 60 ps limit, and one set
+       ahead of late write registers may arrive after its read capture
+       registers.
+     - The balancing step keeps every SRAM inside its window, so the window
+       holds (44.1 ps at SS) and the advance falls short where the writers
+       are early (2.4 ps behind to 26.8 ps ahead at SS). Read data keep
+       275.2 ps of setup slack.
+     - The clock check, the clock report
+   * - DR-19
+     - medium
+     - A chain hop from a ``clk_reg`` to a ``clk_core`` flip-flop in shift mode
+       would miss hold at FF with no hold check between the clocks.
+     - None needed. No chain crosses a clock domain, and chain 31 holds every
+       ``clk_reg`` flip-flop.
+     - The floorplan check's chain item, the scan shift

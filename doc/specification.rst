@@ -786,6 +786,8 @@ t_su       LVT scan flip-flop setup                                        27
 s          skew between registers of one unit, or of a port register
            against the mean arrival                                        20
 d          5% derate on the unshared clock paths, 200 ps each side         20
+d_x        the same between taps, about 310 ps each side                   30
+w          clock window of the balancing step                              36
 m          reserve for the change from placed to routed parasitics         30
 t_acc      macro access time (typical view, derated by 10%)                240
 t_msu      macro setup (typical view, derated by 10%)                      55
@@ -802,6 +804,9 @@ t_adv      SRAM clock advance                                              20-30
    * - Register to register
      - (T - U - s - t_su - d) / 1.05 - t_cq - m
      - 460 ps
+   * - Register to register, between units or taps
+     - (T - U - w - t_su - d_x) / 1.05 - t_cq - m
+     - 438 ps
    * - Input pin to first register
      - T - 250 - U - s - (t_cq + t_su)
      - 290 ps
@@ -809,11 +814,11 @@ t_adv      SRAM clock advance                                              20-30
      - T - 340 - U - s - (t_cq + t_su)
      - 200 ps
    * - Macro read data to capture register
-     - T - U - t_acc - t_su + 20 - m
-     - 380 ps
+     - (T - U - t_acc - t_su + 20 - d) / 1.05 - m
+     - 342 ps
    * - Register to macro input, pointer loop included
-     - (T - U - t_msu - 30) / 1.05 - t_cq
-     - 470 ps
+     - (T - U - t_msu - 30 - d) / 1.05 - t_cq
+     - 457 ps
    * - Register port, each way
      - 4,000 - 2,200 - U - s - (t_cq + t_su)
      - 1.6 ns
@@ -827,9 +832,13 @@ register. The macro paths take the advance at its least helpful end. The pointer
 loop path has no reserve, so it takes SLVT cells where placed timing shows a
 miss.
 
-SRAM write hold at FF needs the data to reach the macro 1.1 x 50 + 8 - 20 = 43 ps
-after the launching register's clock. The register's own clock to output gives
-about 33 ps at FF, and the 40 um of wire and repeater supply the rest.
+SRAM write hold at FF needs the data to reach the macro 1.1 x 50 + 8 - 9 + 9 = 63 ps
+after the launching register's clock. The advance at FF is about 9 ps, because
+it is made of buffers and wire that speed up like the cells, and the derate on
+about 94 ps of unshared clock on each side adds 9 ps. The register's own clock
+to output gives about 33 ps at FF, and the 40 um of wire, its repeaters and
+hold buffers supply the rest. The hold buffers count against the 7% limit of
+the Cell mix section.
 
 Crossings
 ---------

@@ -91,9 +91,26 @@ IR drop VDD / VSS              2.21% / 2.03%         2.21% / 2.03%
 Checks failed                  clocks, record        none
 =============================  ====================  ====================
 
-The verdict was ``SIGNOFF PASS dinant_dmp: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record``, and the record was written with
-``--record``. The window, insertion, cell shares and the SRAM clock report are
+The run passed every check that applies (lines from its log and timing
+reports):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 290 s
+   PASS  ir           2 of 2 items passed, 732 s
+   PASS  clocks       16 of 16 items passed, 1535 s
+   PASS  sdc          21 of 21 items passed, 1536 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dinant_dmp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   func SS setup   g_slice[1].u_slice.u_transcoder.tx_data[9]$_SDFF_PP0_
+                   to g_slice[1].u_slice.u_checker.chunk_bytes[74]$_SDFF_PP0_   0.0191 slack (MET)
+   shift FF hold   scan_in[22] (input port clocked by clk_core)
+                   to g_slice[2].u_slice.u_demapper.in_data[115]$_DFF_P_   0.0058 slack (MET)
+   func FF hold    g_slice[1].u_slice.u_demapper.wraps_next[14]$_DFFE_PP_
+                   to g_slice[1].u_slice.u_demapper.threshold_next[125]$_DFFE_PP_  0.0089 slack (MET)
+
+The record was written with ``--record``. The window, insertion, cell shares and the SRAM clock report are
 the project's own checks (``make layout-checks``) on sign-off's parasitics,
 and the utilization is the floorplan check of the routed DEF. The global
 router ended with 48 gcell edges over their adjusted capacity, each with free
