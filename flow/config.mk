@@ -29,13 +29,18 @@ export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export TARGET_UTILIZATION = 58
 export ASPECT_RATIO = 1.6
-# A first outline, which the floorplan hook replaces with one sized for scan, tree and repair
-export CORE_UTILIZATION = $(TARGET_UTILIZATION)
-export CORE_ASPECT_RATIO = $(ASPECT_RATIO)
+# Outline fixed at RTL freeze, 1.6:1 and sized for 58% of the routed layout
+# The core is 2863 sites by 926 rows inside a margin of eight rows.
+export DIE_AREA = 0 0 158.922 254.340
+export CORE_AREA = 2.16 2.16 156.762 252.18
+# South strip, fixed with the outline so that the bands and their pins stay in place
+export STRIP_ROWS = 40
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
+# Three M4 or M5 tracks between neighbouring pins
+export PIN_PITCH = 0.144
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0

@@ -1,10 +1,9 @@
-# Outline, bands and rows
+# Outline check, bands and pin groups
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
-set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # Return the slice index in an instance name, or -1 for shared logic
@@ -41,34 +40,31 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core for the target utilization of the final layout
-# The allowances are what routing added to the scan netlist's cell area on the first routed layouts: the clock
-# tree, timing repair and hold buffers 11.5%, taps 2.1%.
+# Hold the netlist to the fixed outline
+# The die and core were fixed at RTL freeze (DIE_AREA and CORE_AREA). The allowances are what routing added to the
+# scan netlist's cell area on the first routed layouts: the clock tree, timing repair and hold buffers 11.5%, taps
+# 2.2%. A netlist whose estimate leaves the target by more than a point stops here, since the outline never grows.
 set tree_and_repair 0.115
 set taps 0.022
 set final_area [expr {($cell_area + $flop_growth) * (1 + $tree_and_repair + $taps) + $macro_area}]
-set core_target [expr {$final_area / ($::env(TARGET_UTILIZATION) / 100.0)}]
-# Keep a margin of eight rows, which is also a whole number of sites
-set margin 2.16
-set aspect $::env(ASPECT_RATIO)
-set die_width [expr {($margin * (1 + $aspect) + sqrt(pow($margin * (1 + $aspect), 2) - $aspect * (4 * $margin * $margin - $core_target))) / $aspect}]
-set sites [expr {int(ceil(($die_width - 2 * $margin) / $site_width))}]
-set rows [expr {int(ceil(($aspect * $die_width - 2 * $margin) / $row_height))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core [$block getCoreArea]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set die [$block getDieArea]
+set estimate [expr {100.0 * $final_area / ($core_width * $core_height)}]
+set target $::env(TARGET_UTILIZATION)
+set tolerance 1.0
 puts [format "floorplan: cells %.1f um2, %d flip-flops add %.1f um2 as scan, %.1f%% for tree and repair, %.1f%% for taps" \
     $cell_area $flops $flop_growth [expr {100 * $tree_and_repair}] [expr {100 * $taps}]]
-puts [format "floorplan: macros %.1f um2, final %.1f um2, core %.1f um2 for %s%%" \
-    $macro_area $final_area [expr {$core_width * $core_height}] $::env(TARGET_UTILIZATION)]
-puts [format "floorplan: die %.3f x %.3f um (%.3f), core %.3f x %.3f um, %d rows of %d sites" \
-    $die_width $die_height [expr {$die_height / $die_width}] $core_width $core_height $rows $sites]
-
-# Make the die, rows and tracks
-initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $::env(MAKE_TRACKS)
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, fixed" [expr {double([$die dx]) / $dbu}] \
+    [expr {double([$die dy]) / $dbu}] $core_width $core_height]
+puts [format "floorplan: macros %.1f um2, final estimate %.1f um2, %.2f%% of the core against %s%%" \
+    $macro_area $final_area $estimate $target]
+if {abs($estimate - $target) > $tolerance} {
+    error [format "floorplan: the netlist needs %.2f%% of the fixed core, outside %s%% +/- %.1f; the outline is fixed at RTL freeze, so change the netlist, not the outline" \
+        $estimate $target $tolerance]
+}
+set rows [llength [$block getRows]]
 
 # Count the slices built and the tributaries of the port list
 set built {}
@@ -90,17 +86,22 @@ puts "floorplan: $channels slices built of $tributaries tributaries"
 
 # Size a pin group for each tributary without a slice
 # Its rx and tx pins keep their edges and order below the last band, so the pin order does not change with the
-# slice count. The group holds one tributary's west pins at 2.5 M4 tracks each, plus the 1 um margins of a band.
+# slice count. The group holds one tributary's west pins at the pin pitch, plus the 1 um margins of a band.
 set absent [expr {$tributaries - $channels}]
-set track [expr {double([[$tech findLayer M4] getPitchY]) / $dbu}]
-set group_rows [expr {$absent ? int(ceil(($rx_pins / $tributaries * 2.5 * $track + 2.0) / $row_height)) : 0}]
+set group_rows [expr {$absent ? int(ceil(($rx_pins / $tributaries * $::env(PIN_PITCH) + 2.0) / $row_height)) : 0}]
 
 # Cut the core into a south strip, the spare pin groups and one band per slice, channel 0 north
-# The strip gets the shared logic's share of the core, but no less than 40 rows for the south pins.
-set strip_rows [expr {max(40, int(ceil($rows * $shared_area / $cell_area)))}]
+# The strip's height is fixed with the outline, so the bands, and the pins centred in them, never move with the
+# netlist. It must hold the shared logic at the target.
+set strip_rows $::env(STRIP_ROWS)
+set strip_need [expr {$shared_area * (1 + $tree_and_repair + $taps) / ($target / 100.0) / ($core_width * $row_height)}]
+puts [format "floorplan: shared logic %.1f um2 needs %.1f of the strip's %d rows" $shared_area $strip_need $strip_rows]
+if {$strip_need > $strip_rows} {
+    error [format "floorplan: the shared logic needs %.1f rows at %s%%, more than the fixed strip of %d" \
+        $strip_need $target $strip_rows]
+}
 set band_rows [expr {($rows - $strip_rows - $absent * $group_rows) / $channels}]
 set strip_rows [expr {$rows - $channels * $band_rows - $absent * $group_rows}]
-set core [$block getCoreArea]
 set left [$core xMin]
 set right [$core xMax]
 set row_dbu [$site getHeight]
