@@ -77,25 +77,27 @@ foreach inst [$block getInsts] {
 }
 puts "scan stitch: [llength $core_flops] core and [llength $register_flops] register flip-flops"
 
-# Order flops in a snake over horizontal slabs, so each chain stays local
-proc snake {flops slabs} {
+# Order flops slab by slab from the north, each slab west to east
+# A chain fills about one slab, so it starts at the west end and ends at the east end, beside its scan_in and
+# scan_out pin groups at the south-west and south-east corners.
+proc slabs {flops slabs} {
     set flops [lsort -integer -decreasing -index 2 $flops]
     set per_slab [expr {int(ceil(double([llength $flops]) / $slabs))}]
     set ordered {}
     for {set slab 0} {$slab < $slabs} {incr slab} {
         set members [lrange $flops [expr {$slab * $per_slab}] [expr {($slab + 1) * $per_slab - 1}]]
-        lappend ordered {*}[lsort -integer [expr {$slab % 2 ? "-decreasing" : "-increasing"}] -index 1 $members]
+        lappend ordered {*}[lsort -integer -increasing -index 1 $members]
     }
     return $ordered
 }
 
 # Cut the core order into balanced chains
-set core_order [snake $core_flops [expr {$chains - 1}]]
+set core_order [slabs $core_flops [expr {$chains - 1}]]
 set per_chain [expr {int(ceil(double([llength $core_order]) / ($chains - 1)))}]
 for {set chain 0} {$chain < $chains - 1} {incr chain} {
     set members($chain) [lrange $core_order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
 }
-set members($register_chain) [snake $register_flops 1]
+set members($register_chain) [slabs $register_flops 1]
 
 # Return the net on a pin, making one if the pin is open
 proc net_on {iterm} {

@@ -8,6 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
+from pin_table import PinError, SIDES, read_pins
+
 # Placed utilization band, in percent of the core
 # The outline is sized for 58% once the tree and repair buffers are in, so a placed layout sits up to five points
 # under it. Above 62% legalization starts to cost timing on this kit.
@@ -25,6 +27,11 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
 MACRO = "fakeregfile_128x64"
 MACROS_PER_SLICE = 8
+# Pin order
+# A group's pins are three 0.048 um M4 or M5 tracks apart, and a corner pin or group ends within 2.5 um of the edge.
+PIN_PITCH_UM = 0.144
+PIN_LAYERS = {"west": "M4", "east": "M4", "south": "M5"}
+CORNER_UM = 2.5
 
 failures = []
 
@@ -299,6 +306,108 @@ def check_pins(design):
     report("framer and analyzer pins in channel order within their bands and pin groups", order)
 
 
+def bits(bus, width, index=0):
+    """Return one slice of a bus in ascending bit order."""
+    return [f"{bus}[{bit}]" for bit in range(width * index, width * (index + 1))]
+
+
+def pin_groups(tributaries):
+    """Return the groups of the pin order as side, label and names, each edge in its order."""
+    groups = [("west", "clk_core", ["clk_core"])]
+    for channel in range(tributaries):
+        names = [f"rx_valid[{channel}]", f"rx_frame_start[{channel}]"] + bits("rx_cm", 14, channel) + bits("rx_data", 128, channel)
+        groups.append(("west", f"framer {channel}", names))
+    for channel in range(tributaries):
+        names = [f"tx_valid[{channel}]"] + bits("tx_event", 8, channel) + bits("tx_data", 132, channel)
+        groups.append(("east", f"analyzer {channel}", names))
+    register = ["scan_en", "clk_reg", "rst_reg_n", "rst_core_n", "reg_req", "reg_we"]
+    register += bits("reg_addr", 16) + bits("reg_wdata", 32) + ["reg_ack"] + bits("reg_rdata", 32)
+    groups += [("south", "scan_in", bits("scan_in", 32)), ("south", "register port", register),
+               ("south", "scan_out", bits("scan_out", 32))]
+    return groups
+
+
+def check_pin_order(design, def_file):
+    """Hold every signal pin to its edge, layer, place in the order, pitch and group position."""
+    try:
+        with open(def_file) as stream:
+            units, die, pins = read_pins(stream)
+    except PinError as error:
+        report("pin order", [f"cannot read the pins: {error}"])
+        return
+    spans, tributaries, _ = channel_spans(design)
+    groups = pin_groups(tributaries)
+    pitch = round(PIN_PITCH_UM * units)
+    corner = round(CORNER_UM * units)
+    found = {pin["name"]: pin for pin in pins}
+
+    def where(pin):
+        return f"{pin['name']} at ({pin['centre'][0] / units:.3f}, {pin['centre'][1] / units:.3f})"
+
+    # Match the pins against the order, edge by edge
+    side_of = {name: side for side, _, names in groups for name in names}
+    problems = [f"{where(pin)} has no place in the pin order" for pin in pins if pin["name"] not in side_of]
+    problems += [f"{name} is missing" for name in side_of if name not in found]
+    for pin in pins:
+        wanted = side_of.get(pin["name"])
+        if wanted and pin["side"] is None:
+            problems.append(f"{where(pin)} touches no single edge, expected {wanted}")
+        elif wanted and pin["side"] != wanted:
+            problems.append(f"{where(pin)} is on the {pin['side']} edge, expected {wanted}")
+        elif wanted and pin["layer"] != PIN_LAYERS[wanted]:
+            problems.append(f"{where(pin)} is on {pin['layer']}, expected {PIN_LAYERS[wanted]}")
+    for side in SIDES:
+        placed = [pin for pin in pins if pin["side"] == side and side_of.get(pin["name"]) == side]
+        placed.sort(key=lambda pin: pin["centre"][0] if side == "south" else -pin["centre"][1])
+        expected = [name for edge, _, names in groups if edge == side for name in names
+                    if name in found and found[name]["side"] == side]
+        for position, (pin, name) in enumerate(zip(placed, expected)):
+            if pin["name"] != name:
+                problems.append(f"{side} edge, pin {position}: {where(pin)}, expected {name}")
+    report("pins in the fixed order on their edges and layers", problems)
+
+    # Check the pitch inside each group
+    problems = []
+    for side, label, names in groups:
+        members = [found[name] for name in names if name in found and found[name]["side"] == side]
+        for before, after in zip(members, members[1:]):
+            step = after["centre"][0] - before["centre"][0] if side == "south" else before["centre"][1] - after["centre"][1]
+            if step != pitch:
+                problems.append(f"{label}: {where(after)} is {step / units:.3f} um from {before['name']}")
+    report(f"pins of each group {PIN_PITCH_UM} um apart", problems)
+
+    # Check where each group sits
+    problems = []
+    for side, label, names in groups:
+        members = [found[name] for name in names if name in found and found[name]["side"] == side]
+        if not members:
+            problems.append(f"{label}: no pins on the {side} edge")
+            continue
+        first, last = members[0], members[-1]
+        along = 0 if side == "south" else 1
+        middle = (first["centre"][along] + last["centre"][along]) / 2
+        if label == "clk_core" and die[3] - first["centre"][1] > corner:
+            problems.append(f"{where(first)} is more than {CORNER_UM} um from the north edge")
+        elif label == "scan_in" and first["centre"][0] - die[0] > corner:
+            problems.append(f"scan_in starts with {where(first)}, more than {CORNER_UM} um from the west edge")
+        elif label == "scan_out" and die[2] - last["centre"][0] > corner:
+            problems.append(f"scan_out ends with {where(last)}, more than {CORNER_UM} um from the east edge")
+        elif label == "register port" and abs(middle - (die[0] + die[2]) / 2) > pitch:
+            problems.append(f"register port from {where(first)} to {where(last)} is not centred on the die")
+        elif side in ("west", "east") and label != "clk_core":
+            channel = int(label.split()[1])
+            if channel not in spans:
+                problems.append(f"{label}: tributary {channel} has no band or pin group")
+                continue
+            low, high = spans[channel][1], spans[channel][3]
+            outside = [pin for pin in members if not low <= pin["centre"][1] <= high]
+            if outside:
+                problems.append(f"{label}: {where(outside[0])} and {len(outside) - 1} more lie outside y {low / units:.3f}..{high / units:.3f}")
+            if abs(middle - (low + high) / 2) > pitch:
+                problems.append(f"{label} from {where(first)} to {where(last)} is not centred on y {(low + high) / 2 / units:.3f}")
+    report("clock at the north-west corner, tributary groups centred in their spans, south groups in place", problems)
+
+
 def trace_chains(design, directions):
     """Follow each scan chain from scan_in to scan_out and check its clock domain."""
     components = design["components"]
@@ -445,6 +554,7 @@ def main():
     check_outline(design, sizes, final_target)
     check_macros(design, sizes)
     check_pins(design)
+    check_pin_order(design, arguments.def_file)
     trace_chains(design, directions)
     check_layers(design, settings)
 
