@@ -216,13 +216,14 @@ puts "cts: shift mode after repair, setup [format %.1f [worst_slack -max]] ps, h
 
 # Return to functional mode and compare
 # Hold counts as worse only below the repair's own margin, because a hold buffer on a scan input can take a few
-# tenths of a picosecond from a functional path that still keeps that margin.
+# tenths of a picosecond from a functional path that still keeps that margin. Setup may lose up to 1 ps for the
+# same reason: the buffer loads the previous flip-flop's output, which also drives its functional logic.
 read_sdc $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [format "cts: functional setup %.1f ps (was %.1f), hold %.1f ps (was %.1f)" [worst_slack -max] $functional_setup \
     [worst_slack -min] $functional_hold]
-if {[worst_slack -max] < $functional_setup - 0.1
+if {[worst_slack -max] < $functional_setup - 1.0
     || [worst_slack -min] < min($functional_hold, $::env(HOLD_SLACK_MARGIN)) - 0.1} {
     error "cts: the shift-mode hold repair made functional timing worse"
 }

@@ -15,9 +15,11 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 15
 # Repair slew to 10% under the limit, because sign-off's extraction put two scan-enable pins 1% over it.
 export SLEW_MARGIN = 10
-# Shift mode mends hold from the scan inputs after the tree and again on the routed wires.
+# Shift mode mends hold from the scan inputs after the tree and again on the routed wires. On the routed wires the
+# margin is as wide as after the tree, because the repair's estimate of its own new wires was 8 ps early against the
+# final extraction (scan_in[21], 11.4 against 3.5 ps with a margin of 8).
 export SHIFT_HOLD_MARGIN = 15
-export SHIFT_ROUTED_HOLD_MARGIN = 8
+export SHIFT_ROUTED_HOLD_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # Routing
