@@ -133,3 +133,28 @@ names = [
     "tx_event[29]", "tx_event[30]", "tx_event[31]",
 ]
 reason = "channel 3's analyzer outputs; with NUM_CHANNELS = 3 its slice is not built and its outputs are driven 0"
+
+# committed hand-off views, equal to the ones that make views builds
+[[rebuilt]]
+committed = "views/dinant_dmp.lef"
+built = "build/views/handoff/dinant_dmp.lef"
+
+[[rebuilt]]
+committed = "views/dinant_dmp_SS.lib"
+built = "build/views/handoff/dinant_dmp_SS.lib"
+
+[[rebuilt]]
+committed = "views/dinant_dmp_TT.lib"
+built = "build/views/handoff/dinant_dmp_TT.lib"
+
+[[rebuilt]]
+committed = "views/dinant_dmp_FF.lib"
+built = "build/views/handoff/dinant_dmp_FF.lib"
+
+[[rebuilt]]
+committed = "views/dinant_dmp.sdc"
+built = "build/views/handoff/dinant_dmp.sdc"
+
+[[rebuilt]]
+committed = "views/dinant_dmp_pins.csv"
+built = "build/views/handoff/dinant_dmp_pins.csv"
