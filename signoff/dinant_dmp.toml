@@ -158,3 +158,34 @@ built = "build/views/handoff/dinant_dmp.sdc"
 [[rebuilt]]
 committed = "views/dinant_dmp_pins.csv"
 built = "build/views/handoff/dinant_dmp_pins.csv"
+
+# design faults, planted at a release
+[[fault]]
+patch = "tests/faults/aligner_data_counts.patch"
+fails = "bench:run/test=alldata"
+release = true
+
+[[fault]]
+patch = "tests/faults/gmp_byte_from_zero.patch"
+fails = "bench:run/test=gmp"
+release = true
+
+[[fault]]
+patch = "tests/faults/store_no_row_bypass.patch"
+fails = "bench:run/test=row"
+release = true
+
+[[fault]]
+patch = "tests/faults/read_data_reset.patch"
+fails = "bench:run/test=core_reset"
+release = true
+
+[[fault]]
+patch = "tests/faults/reset_stretch_short.patch"
+fails = "bench:run/test=core_reset"
+release = true
+
+[[fault]]
+patch = "tests/faults/counter_read_tear.patch"
+fails = "bench:run/test=counters"
+release = true
