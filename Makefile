@@ -277,6 +277,8 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	@echo "ci: scan shift and reset checks"
 	$(MAKE) --no-print-directory scan-shift x-check
+	@echo "ci: timing models against the routed netlist"
+	$(MAKE) --no-print-directory model-check
 	@echo "ci: passed"
 
 clean:

@@ -110,6 +110,11 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--macros", type=int, default=24, help="register-file macros in the layout")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--lead-min", type=float, required=True, help="least wclk and rclk lead allowed, in ps")
+    parser.add_argument("--lead-max", type=float, required=True, help="greatest wclk and rclk lead allowed, in ps")
+    parser.add_argument("--capture-lag-min", type=float, required=True,
+                        help="least capture lag allowed at the setup corner, in ps")
+    parser.add_argument("--setup-corner", default="SS", help="corner at which the capture lag is bounded")
     arguments = parser.parse_args()
     output = Path(arguments.output)
     output.unlink(missing_ok=True)
@@ -130,6 +135,7 @@ def main():
                "Capture min/mean/max", "Capture lag", "Data setup", "Data hold"]
     rows = []
     negative = []
+    outside = []
     groups = {}
     for corner, (header, macros) in corners.items():
         for macro in sorted(macros):
@@ -148,6 +154,11 @@ def main():
                          f"{len(record['registers']['data'])}: " + "/".join(f"{value:.1f}" for value in capture),
                          f"{capture[1] - record['rclk']:.1f}",
                          f"{slack[('setup', 'data')]:.1f}", f"{slack[('hold', 'data')]:.1f}"])
+            for name, lead in (("wclk", write[1] - record["wclk"]), ("rclk", read[1] - record["rclk"])):
+                if not arguments.lead_min <= lead <= arguments.lead_max:
+                    outside.append(f"{corner} {macro}/{name} lead {lead:.1f} ps")
+            if corner == arguments.setup_corner and capture[1] - record["rclk"] < arguments.capture_lag_min:
+                outside.append(f"{corner} {macro} capture lag {capture[1] - record['rclk']:.1f} ps")
             for (kind, side), (value, start, end) in record["slack"].items():
                 if kind == "hold" and value < 0:
                     negative.append(f"{corner} {side} hold {value:.1f} ps from {start} to {end}")
@@ -198,6 +209,9 @@ def main():
                      f" first {sorted(pins)[0]}")
     lines += [f"Negative hold: {text}" for text in negative]
     lines.append("Hold between the SRAMs and their registers: " + ("FAIL" if negative else "closed"))
+    lines += [f"Outside the range: {text}" for text in outside]
+    lines.append(f"SRAM clock leads within {arguments.lead_min:g} to {arguments.lead_max:g} ps, capture lag at"
+                 f" {arguments.setup_corner} at least {arguments.capture_lag_min:g} ps: " + ("FAIL" if outside else "met"))
     output.parent.mkdir(parents=True, exist_ok=True)
     output.write_text("\n".join(lines) + "\n")
 
@@ -207,13 +221,22 @@ def main():
     say(f"wrote {output} with {len(rows)} rows")
     for text in negative:
         say(f"negative hold: {text}")
-    if negative:
-        say(f"{len(negative)} negative hold slacks between the SRAMs and their registers")
+    for text in outside:
+        say(f"outside the range: {text}")
+    if negative or outside:
+        say(f"{len(negative)} negative hold slacks between the SRAMs and their registers,"
+            f" {len(outside)} leads or lags outside the range")
         say("FAIL")
         return 1
     worst = min(member[0]["slack"][("hold", side)][0] for members in groups.values() for member in members
                 for side in SIDES)
+    leads = [member[index] for members in groups.values() for member in members for index in (1, 2)]
     say(f"hold closed between the SRAMs and their registers, worst {worst:.1f} ps")
+    lags = [member[3] for (group, corner), members in groups.items() if corner == arguments.setup_corner
+            for member in members]
+    say(f"SRAM clock leads {min(leads):.1f} to {max(leads):.1f} ps, within {arguments.lead_min:g} to"
+        f" {arguments.lead_max:g} ps")
+    say(f"capture lag at {arguments.setup_corner} at least {min(lags):.1f} ps, bound {arguments.capture_lag_min:g} ps")
     say("PASS")
     return 0
 
