@@ -77,8 +77,11 @@ flow. Do not mirror or rotate it.
 Pins
 ====
 
-Each channel's pins lie within that channel's band, channel 0 at the north.
-The counts, layers and pitch are given in the specification.
+Every signal pin has a fixed place in a fixed order, at a pitch of 0.144 um
+(three routing tracks). West and east pins are on M4 and south pins on M5. The
+order is the same for any ``NUM_CHANNELS``, so a bus never changes its order at
+the top. ``make views`` writes the pin table, ``dinant_dmp_pins.csv``, with
+each pin's name, side, layer and centre, taken from the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -86,41 +89,90 @@ The counts, layers and pitch are given in the specification.
 
    * - Side
      - Order
-   * - West
-     - ``clk_core`` at the north end, then the framer pins of channels 0 to
-       3, north to south, each channel's within its own band or pin group.
-   * - East
-     - The analyzer pins of channels 0 to 3, north to south, each channel's
-       within its own band or pin group.
-   * - South
-     - The register port, ``clk_reg``, both resets, ``scan_en`` and the scan
+   * - West, north to south
+     - ``clk_core`` 2 um below the north-west corner. Then, for tributaries 0
+       to 3 in turn, ``rx_valid[t]``, ``rx_frame_start[t]``, ``rx_cm[14t]`` to
+       ``rx_cm[14t+13]`` and ``rx_data[128t]`` to ``rx_data[128t+127]``, 144
+       pins in one group centred in that tributary's band or pin group.
+   * - East, north to south
+     - For tributaries 0 to 3 in turn, ``tx_valid[t]``, ``tx_event[8t]`` to
+       ``tx_event[8t+7]`` and ``tx_data[132t]`` to ``tx_data[132t+131]``, 141
+       pins in one group centred in the same span as the tributary's framer
        pins.
+   * - South, west to east
+     - ``scan_in[0]`` to ``scan_in[31]`` from 2 um east of the south-west
+       corner. Then, centred on the block's vertical centre line, ``scan_en``,
+       ``clk_reg``, ``rst_reg_n``, ``rst_core_n``, ``reg_req``, ``reg_we``,
+       ``reg_addr[0]`` to ``reg_addr[15]``, ``reg_wdata[0]`` to
+       ``reg_wdata[31]``, ``reg_ack`` and ``reg_rdata[0]`` to
+       ``reg_rdata[31]``. Then ``scan_out[0]`` to ``scan_out[31]``, ending
+       2 um west of the south-east corner.
 
-Within a channel's span, and along the south edge, the pin placer orders the
-pins for short wires, so the positions of individual pins come from the
-layout's LEF and DEF, not from a fixed list. With ``NUM_CHANNELS`` below 4 the
-port list stays the same. The pins of the
+Each scan chain runs from the west end of its rows to the east end, so its
+input and output lie near the pin groups at the two south corners.
+
+With ``NUM_CHANNELS`` below 4 the port list stays the same. The pins of the
 absent channels remain, their inputs are ignored and their outputs are 0, so you
-can tie the inputs to 0 and leave the outputs open.
+can tie the inputs to 0 and leave the outputs open. With ``NUM_CHANNELS`` = 3,
+tributary 3's pins lie in a pin group between band 2 and the south strip.
 
 
 Clocks
 ======
 
 ``clk_core`` enters at the north-west corner, beside the tester's clock
-synthesizer. A trunk inside the block carries it to one tap per band, and the
-block's insertion delay is held to the ASIC's common target, so you balance
-your tree to the block's clock pin as to any other block. The Liberty view gives
-the latency.
+synthesizer. A trunk inside the block carries it to one tap per band, and leaf
+trees under the taps reach every flip-flop and SRAM clock pin within a 60 ps
+window. ``clk_reg`` enters on the south side, is asynchronous to ``clk_core``
+and has a small tree of its own. Every crossing between the two clocks is
+inside the block, so the top needs no relation between them.
 
-``clk_reg`` enters on the south side and is asynchronous to ``clk_core``. Every
-crossing between the two is inside the block, so the top needs no relation
-between them.
+The block's insertion delay is the latency from its clock pin to its
+registers. Each timing model gives it as the clock pin's minimum and maximum
+clock tree path, here at a clock slew of zero and without the 5% derates:
 
-The port delays of the interface specification count from the mean clock
-arrival at the block's registers. The framer's data must therefore reach the
-west pins, and the analyzer must take the east pins, within those budgets
-measured against the same clock edge at the block's registers.
+==========  ========================  ========================
+Corner      ``clk_core`` (ps)         ``clk_reg`` (ps)
+==========  ========================  ========================
+SS          263.6 to 321.9            41.5 to 45.5
+TT          200.9 to 245.0            31.6 to 34.5
+FF          164.8 to 203.4            26.0 to 28.4
+==========  ========================  ========================
+
+Balance your tree so that the block's ``clk_core`` pin is reached that much
+earlier than the flip-flops of the framer and analyzer that talk to it, taking
+the mean of the minimum and maximum (292.8 ps at SS, 184.1 ps at FF) as the
+block's register arrival. With propagated clocks at the top the timer adds the
+model's clock tree path to every arc, so the ports' setup and hold are then
+judged correctly at each corner. The latency grows with the slew at the pin,
+by about 11 ps at SS for a slew of 40 ps, as the model's tables show. The
+figures are for the rising edge, on which every register of the block is
+clocked.
+
+Port budgets
+============
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. The framer's data must reach the west pins no later
+than 250 ps before the next ``clk_core`` edge at the block's registers, and the
+analyzer must allow 340 ps from the same edge to its own registers. The
+register port allows 2.2 ns each way within the 4 ns ``clk_reg`` period. In
+the block, the framer inputs keep 27 ps of setup slack and the analyzer outputs
+119 ps at SS, as the timing model gives them under these budgets (see the
+timing model check below).
+
+``make model-check`` times the block twice under these budgets, at SS and FF:
+once as its timing model inside a wrapper and once as the routed netlist with
+its SPEF. It compares the worst setup and hold slack of the framer inputs, the
+analyzer outputs and the register port's inputs and outputs, and the clock
+pins' latency. A group fails when the two differ by more than the sum of the
+rounding of the printed figures (0.01 ps), the largest interpolation error of
+the model's output tables at the 10 fF load (up to 1.2 ps at SS) and 0.5% of
+the path for the difference between the timer that wrote the model and the one
+that reads it. The last term is measured on these views, where paths read
+through no interpolated table differ by up to 0.33%. Every group agrees, the
+largest difference being 0.76 ps against a tolerance of 3.79 ps (analyzer
+outputs, setup at SS).
 
 
 Register port
@@ -129,9 +181,13 @@ Register port
 The register port is a four-phase level handshake on ``clk_reg``, described in
 the interface specification. Drive ``reg_req``, ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` from registers on ``clk_reg``, and keep the address and data
-stable while ``reg_req`` is high. Every access is acknowledged, also during a
-core reset (after it ends) and for a channel that is not built, so a master that
-waits for ``reg_ack`` never hangs on the block.
+stable while ``reg_req`` is high. The request crosses into the core through a
+two-flop synchronizer, and the address and data cross as held values that the
+core samples only after it sees the request. The acknowledge returns through a
+two-flop synchronizer in the same way, with the read data held from a cycle
+before it. Every access is acknowledged, also during a core reset (after it
+ends) and for a channel that is not built, so a master that waits for
+``reg_ack`` never hangs on the block.
 
 
 Reset sequencing
@@ -160,12 +216,18 @@ Scan
 ====
 
 The 32 chains run from ``scan_in[k]`` to ``scan_out[k]``. Chain 31 holds the
-``clk_reg`` flip-flops and is short, and chains 0 to 30 hold the ``clk_core``
-flip-flops, about 640 each. No chain crosses a clock domain and the block holds
-no lockup latch, so if you join chains of different clocks at the top, add a
-lockup latch there. In shift mode the tester drives both clocks at 5 ns and
-``scan_en`` at 1, which also opens every clock gate in the block. The macros are
-not on any chain.
+87 ``clk_reg`` flip-flops, and chains 0 to 30 hold the 19,460 ``clk_core``
+flip-flops, 628 each and 620 in chain 30. Chain k covers the k-th slab of rows
+counted from the north, from its west end to its east end. No chain crosses a
+clock domain and the block holds no lockup latch, so if you join chains of
+different clocks at the top, add a lockup latch there. The scan flip-flops have
+only an inverting output, so a chain of even length passes its input through
+unchanged and chain 31 inverts it.
+
+In shift mode the tester drives both clocks at 200 MHz (5 ns) and ``scan_en``
+at 1, which also opens every clock gate in the block. ``scan_en`` and the scan
+inputs are timed with 0 to 1 ns of input delay and the scan outputs with 0 to
+1 ns of output delay against that clock. The macros are not on any chain.
 
 
 Power

@@ -607,8 +607,12 @@ Outline
 -------
 
 The outline is a portrait rectangle, 1 wide by 1.6 high, at 58% utilization of
-the final layout. The flow's floorplan script sizes it from the synthesized
-netlist:
+the final layout. It was fixed at RTL freeze, and the flow settings hold it as
+constants: a die of 158.922 x 254.340 um (``DIE_AREA``) and a core of
+154.602 x 250.020 um (``CORE_AREA``, 926 rows of 2,863 sites, 2.16 um inside
+the die on each side for pin access). Neither changes with the netlist.
+
+The outline was sized once, from the synthesized netlist of the frozen RTL:
 
    A_core = (1.137 x (A_cells + A_scan) + A_macros) / 0.58
 
@@ -629,32 +633,44 @@ A_core               at 58%                                      38,654 um2
 ===================  ==========================================  ==============
 
 Width W = sqrt(A_core / 1.6) and height 1.6 W, snapped to the site and row
-grid, give a core of 154.602 x 250.020 um (926 rows of 2,863 sites) and, with
-2.16 um on each side for pin access, a die of 158.922 x 254.340 um (1.600).
-This outline is fixed at RTL freeze. The routed layout fills 57.9% of the core,
-tap cells included.
+grid, gave the core above, and the die is 40,420.2 um2 at 1.600:1.
+
+The floorplan script now applies the same formula the other way. It computes
+the final area of the netlist that it is given and stops, without resizing,
+when that area needs more than one point above or below 58% of the fixed core.
+The frozen netlist needs 57.98%. A netlist that no longer fits must be made to
+fit, because the top has planned around this outline.
 
 Bands and south strip
 ---------------------
 
 The core is cut into a south strip and one band per channel above it, channel 0
 at the north. The strip holds the register port, the bus root, the reset
-synchronizers and the scan pins, and takes at least 40 rows. Channel 3 is not
+synchronizers and the scan pins, and takes 40 rows. Channel 3 is not
 built, but its 144 framer and 141 analyzer pins keep their place in tributary
-order, so a pin group of 72 rows (19.44 um, 2.5 M4 tracks a pin plus 1 um
-margins) lies between band 2 and the strip. The 926 rows of the core leave
-(926 - 40 - 72) / 3 = 271 rows, 73.17 um, for each band, and the strip takes
-the 41 rows left (11.07 um):
+order, so a pin group of 85 rows (22.95 um, 144 pins at the 0.144 um pin pitch
+plus 1 um margins) lies between band 2 and the strip. The 926 rows of the core
+leave (926 - 40 - 85) / 3 = 267 rows, 72.09 um, for each band, and the strip
+takes the 40 rows left (10.80 um):
 
 =========  ====================
 Region     y in the die (um)
 =========  ====================
-Band 0     179.01 to 252.18
-Band 1     105.84 to 179.01
-Band 2     32.67 to 105.84
-Pins of 3  13.23 to 32.67
-Strip      2.16 to 13.23
+Band 0     180.09 to 252.18
+Band 1     108.00 to 180.09
+Band 2     35.91 to 108.00
+Pins of 3  12.96 to 35.91
+Strip      2.16 to 12.96
 =========  ====================
+
+The outline, the strip of 40 rows (``STRIP_ROWS``) and the pin pitch are fixed,
+so the bands, the pin group and every pin position stay where they are for
+``NUM_CHANNELS`` = 3 whatever the netlist does. The floorplan script stops if
+the shared logic no longer fits the strip at 58% (the frozen netlist's needs
+8 of the 40 rows). The spare pin group holds no slice, but it is open to
+placement like the strip, so the utilization of 58% is taken over the whole
+core. The table of pin positions in the views is the reference for a top, and
+the integration notes give the order.
 
 In a band the data flow west to east. The demapper sits at the west beside its
 framer pins, the checker and its output registers at the east beside the
@@ -679,7 +695,7 @@ Pair width                               2 x 8.36 + 6.048 = 22.842 um
 Channel between the macros of a pair     6.048 um (28 sites)
 Gap between pairs                        3.996 um
 Row                                      from x = 41.31 um, 103.4 um long
-Logic area under the row                 73.17 - 33.6 - 1 = 38.57 um high
+Logic area under the row                 72.09 - 33.6 - 1 = 37.49 um high
 =======================================  =====================================
 
 Tap cells in the 6 um channels must be placed by the floorplan script, because
@@ -706,15 +722,17 @@ South     register port, ``clk_reg``, resets, scan      151      M5
 ========  ============================================  =======  ======
 
 A channel has 144 framer pins (128 + 1 + 1 + 14) and 141 analyzer pins
-(132 + 1 + 8), all within its own band or pin group, 1 um clear of each end.
-A band offers 71.17 um to 144 pins, 0.49 um or ten M4 tracks of 48 nm a pin,
-and channel 3's pin group 17.44 um, 2.5 tracks a pin. The pin placer spaces
-pins at least two tracks apart within those spans, in the order that keeps
-wires short. The south edge offers 154 um to 151 pins on M5. M4 is horizontal
-and M5 vertical in the kit, so these are the layers that leave the west, east
-and south edges.
+(132 + 1 + 8). Every signal pin is placed by the pin script at a fixed place in
+a fixed order, at a pitch of 0.144 um, three routing tracks of 48 nm. The
+pitch follows from the pin counts. A tributary's 144 framer pins then take
+20.7 um of edge (144 x 0.144 um), which fits in a band of 72 um with room to spare and keeps the
+spare pin group of an absent tributary to 85 rows, while leaving two free
+tracks between pins for the top's wires. The south edge takes its 151 pins at
+the same pitch in three groups. M4 is horizontal and M5 vertical in the kit,
+so these are the layers that leave the west, east and south edges.
 
-The order of the pins along each edge is given in the integration notes.
+The order along each edge is given in the integration notes, and the
+floorplan check holds the placed and routed layouts to it.
 
 Routing layers
 --------------
@@ -754,17 +772,37 @@ Insertion delay, every sink                    at most 380 ps
 Trunk, pin to the farthest tap                 about 110 ps
 Leaf trees, tap to sink                        at most 210 ps
 Skew window, flip-flop and SRAM clock pins     60 ps
-SRAM clock pins                                20 to 30 ps ahead of the
-                                               flip-flops that write them
+SRAM clock pins                                from 15 ps behind to 30 ps
+                                               ahead of their registers,
+                                               at SS and FF
 Port registers                                 within 20 ps of the mean
                                                arrival
 =============================================  ===============================
 
 The nearer taps arrive early and are delayed by the balancing step. The SRAM
-clock advance helps write hold and read setup and costs only write setup, where
-the write bus has room. The SRAM clock pins are
-hung on the register tree after it is built, rather than on a tree of their
-own, so that their advance is set against the flip-flops beside them.
+clock pins are hung on the register tree after it is built, rather than on a
+tree of their own, so that they arrive with the flip-flops beside them. A lead
+is the mean clock arrival of the registers that write a macro (or send its
+read address) less the arrival at its ``wclk`` (or ``rclk``), so a positive
+lead means that the macro is clocked first.
+
+The plan asked for a lead of 20 to 30 ps. The balancing step keeps every SRAM
+inside the 60 ps window instead, because an SRAM 20 to 30 ps ahead of write
+registers at the early end of the window falls outside it. The lead may
+therefore lie anywhere that the macro budgets of the next section still hold,
+at SS and at FF, and always inside the window, which the clock check holds
+separately:
+
+* At most 30 ps ahead. The register to macro budget gives up 30 ps to the lead
+  and another 10 ps to the spread of the registers about their mean, so a
+  larger lead would cut into the pointer loop, which has no reserve.
+* At most 15 ps behind. Write hold at FF then needs the data at most 92 ps
+  after the launching clock, as derived below.
+* The read-data capture registers at most 15 ps ahead of ``rclk`` on average at
+  SS, which the clock report gives as a capture lag of at least -15 ps. The
+  read data then keep 299 ps.
+
+The clock report fails any lead or capture lag outside these bounds.
 
 ``clk_reg`` has a small tree of its own in the south strip, held to the same
 insertion limit and window.
@@ -791,7 +829,7 @@ w          clock window of the balancing step                              36
 m          reserve for the change from placed to routed parasitics         30
 t_acc      macro access time (typical view, derated by 10%)                240
 t_msu      macro setup (typical view, derated by 10%)                      55
-t_adv      SRAM clock advance                                              20-30
+t_adv      SRAM clock lead against the registers' mean (negative: behind)  -15 to +30
 =========  ==============================================================  =====
 
 .. list-table::
@@ -814,11 +852,11 @@ t_adv      SRAM clock advance                                              20-30
      - T - 340 - U - s - (t_cq + t_su)
      - 200 ps
    * - Macro read data to capture register
-     - (T - U - t_acc - t_su + 20 - d) / 1.05 - m
-     - 342 ps
+     - (T - U - t_acc - t_su - 15 - s/2 - d) / 1.05 - m
+     - 299 ps
    * - Register to macro input, pointer loop included
-     - (T - U - t_msu - 30 - d) / 1.05 - t_cq
-     - 457 ps
+     - (T - U - t_msu - 30 - s/2 - d) / 1.05 - t_cq
+     - 447 ps
    * - Register port, each way
      - 4,000 - 2,200 - U - s - (t_cq + t_su)
      - 1.6 ns
@@ -828,17 +866,20 @@ port budgets are register to register. The input and output budgets count the
 whole flip-flop overhead although one register of the path is outside the
 block, which leaves about 70 ps (input) and 27 ps (output) for the derate. The
 first register sits within 20 um of its pin, and no logic follows the last
-register. The macro paths take the advance at its least helpful end. The pointer
+register. The macro paths take the lead at its least helpful end. The pointer
 loop path has no reserve, so it takes SLVT cells where placed timing shows a
 miss.
 
-SRAM write hold at FF needs the data to reach the macro 1.1 x 50 + 8 - 9 + 9 = 63 ps
-after the launching register's clock. The advance at FF is about 9 ps, because
-it is made of buffers and wire that speed up like the cells, and the derate on
-about 94 ps of unshared clock on each side adds 9 ps. The register's own clock
-to output gives about 33 ps at FF, and the 40 um of wire, its repeaters and
-hold buffers supply the rest. The hold buffers count against the 7% limit of
-the Cell mix section.
+SRAM write hold at FF needs the data to reach the macro 1.1 x 50 + 8 + 9 +
+L_FF + s_FF/2 ps after the launching register's clock, where 50 ps is the
+macro's hold time with 10% for its typical view, 8 ps the hold uncertainty,
+9 ps the derate on about 94 ps of unshared clock on each side, L_FF the SRAM's
+lag behind its registers' mean at FF, and s_FF/2 the earliest register's lead
+on that mean, about 5 ps at FF. With the lag at its bound of 15 ps, the data
+must arrive at most 92 ps after the clock. The register's own clock to output
+gives about 33 ps at FF, and the 40 um of wire, its repeaters and hold buffers
+supply the rest. The hold buffers count against the 7% limit of the Cell mix
+section.
 
 Crossings
 ---------
