@@ -246,3 +246,98 @@ layout showed for each:
      - None needed. No chain crosses a clock domain, and chain 31 holds every
        ``clk_reg`` flip-flop.
      - The floorplan check's chain item, the scan shift
+
+
+Fixed outline, pins and SRAM clock lead
+=======================================
+
+After RTL freeze the outline, the south strip and the pin order were fixed in
+the flow, and the SRAM clock lead of the plan (20 to 30 ps ahead) was replaced
+by a range. The changed Floorplan, Clock tree and Timing budgets sections were
+reviewed against the requirements alone, by a review that had no part in the
+change and saw nothing else of the design. The case of a lead that the layouts
+had not reached comes first (DR-20), the review's cases follow (DR-21 to
+DR-26), and the port skew that the routed layout then showed comes last
+(DR-27), each with what the specification and the layout of the
+fixed-outline-and-pins run now show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - What the design does
+     - Covered by
+   * - DR-20
+     - medium
+     - The plan set the SRAM clock pins 20 to 30 ps ahead of their writers,
+       but the balancing step keeps each SRAM inside the 60 ps window, and
+       the layouts had leads from 2.4 ps behind. A target that is neither
+       met nor changed binds nothing.
+     - The Clocking section allows -15 to +30 ps, derived from the macro
+       budgets at SS and FF, and the clock report fails outside it. The
+       layout has -10.9 to +29.8 ps, with SRAM hold closed at 10.4 ps.
+     - The clock report
+   * - DR-21
+     - medium
+     - The clock report allowed a lag of 15 ps at FF while the write-hold
+       derivation took at most 10 ps, which needs 87 ps, not 82 ps.
+     - The derivation takes the report's bound of 15 ps at FF and the
+       earliest register's 5 ps ahead of the mean: at most 92 ps. Hold
+       repair closes write hold at FF with 10.4 ps worst.
+     - The clock report, sign-off ``slack``
+   * - DR-22
+     - medium
+     - The lead counts from the registers' mean, but the register to macro
+       budget used it per register. A late register 10 ps after the mean
+       with the SRAM 30 ps ahead sees 40 ps, and the budget is 447 ps, not
+       457 ps (which was also rounded up).
+     - The budget table adds half the registers' spread: 447 ps. The layout
+       keeps 36.8 ps of worst read-address setup and 138.2 ps of write setup
+       at SS.
+     - Sign-off ``slack``, the clock report
+   * - DR-23
+     - medium
+     - The read-data budget assumed the capture registers no more than 15 ps
+       ahead of ``rclk``, which nothing checked. With them 20 ps earlier
+       still, the data have 290 ps, not 309 ps.
+     - The clock report bounds the capture lag at SS at -15 ps, and the
+       budget adds half the spread: 299 ps. The layout's capture lag is at
+       least -13.1 ps, with 282.4 ps of worst read-data setup.
+     - The clock report
+   * - DR-24
+     - medium
+     - The pins were centred in bands whose split followed the netlist. A
+       strip of 43 rows would move the pin groups by up to 0.81 um and
+       change the abstract that the top holds.
+     - The strip is fixed at 40 rows with the outline, and the floorplan
+       script stops if the shared logic no longer fits it (8 of 40 rows
+       now). Every pin is placed on its track by the pin script.
+     - The floorplan check, ``rebuilt`` of the pin table
+   * - DR-25
+     - medium
+     - Nothing said whether cells may be placed in the 85-row spare pin
+       group. Closed to them, the bands and strip would run at 63.8%, not
+       58%.
+     - The group is open to placement like the strip, and the utilization
+       is taken over the whole core: 57.8% routed.
+     - The floorplan check
+   * - DR-26
+     - low
+     - A lead of 30 ps on writers at the early end of the window puts the
+       SRAM 61 ps before the latest register, outside the 60 ps window.
+     - The lead range applies inside the window, which the clock check
+       holds separately: 55.0 ps at SS, 49.7 ps at FF.
+     - The clock check
+   * - DR-27
+     - low
+     - The port budgets take 20 ps of skew between a port register and the
+       mean arrival, and the layout has 24.7 ps at SS (``tx_event[4]`` of
+       slice 0, early with band 0's ungated registers).
+     - Not mended in the tree. The Clock tree section now sets the port
+       registers' target at sign-off's limit of 33.9 ps, of which the
+       budgets take 20 ps. The framer inputs, which lose up to 4.7 ps of
+       budget, keep 17.4 ps of setup slack at SS.
+     - Sign-off ``clocks`` and ``slack``

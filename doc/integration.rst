@@ -15,7 +15,13 @@ Hand-off views
 ==============
 
 ``make views`` writes the hand-off views of the routed block into
-``build/views`` in about half a minute, once the final layout exists.
+``build/views`` in about half a minute, once the final layout exists. The
+views that the top reads directly are also committed in ``views/``: the LEF,
+the three timing models, the SDC and the pin table. Each begins with a line
+that names its generator, and a release run of the sign-off proves each equal
+to the one that the committed flow builds (the Liberty figures within 1%).
+``make views-update`` copies a new set into ``views/``. The GDS, the netlist
+and the SPEF files stay build outputs.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +49,8 @@ Hand-off views
        FF (0.77 V).
    * - ``dinant_dmp.sdc``
      - The functional constraints as the models were written.
+   * - ``dinant_dmp_pins.csv``
+     - The pin table: each pin's name, side, layer and centre in um.
 
 Each timing model is written in a session that holds only its own corner's
 cell libraries, because a cell read at two corners takes the delays of the
@@ -238,20 +246,25 @@ the power pins are its M9 stripes, which you feed from above. The block's signal
 use M1 to M7 and its mesh covers M8 and M9, so the top routes no signal across
 the block.
 
-The block's static IR drop is at most 3% per rail at SS, measured from its
-power pins. That drop counts against the chip's budget, because the drops of
-the levels add. The chip's grid must therefore deliver the supply at the block's
-pins within the chip's budget less the block's own measured drop. The
-specification gives the power estimate used for the grid.
+The block draws 316.8 mW at SS on the sustained workload, of which the 24
+macros take 265.8 mW (an estimate from their view's clock-pin energy and 3 mW
+each), about 503 mA at 0.63 V. Its own static IR drop from its power pins is
+2.21% on VDD and 2.03% on VSS at that power, against 3% each. That drop
+counts against the chip's budget, because the drops of the levels add. The
+chip's grid must therefore deliver the supply at the block's pins within the
+chip's budget less the block's share, which you should take as 2.3% of VDD
+on each rail for this layout. The figures come from the whole sign-off run of
+the fixed-outline-and-pins run.
 
 
 Fixed and provisional items
 ===========================
 
-The RTL is frozen with ``NUM_CHANNELS`` = 3, and the outline is fixed at
-158.922 x 254.340 um. The pin sides and order stay as the pin table gives them.
-The insertion delay, the power and the IR drop in the README are measured on
-the routed layout.
+The RTL is frozen with ``NUM_CHANNELS`` = 3. The outline (158.922 x 254.340
+um), the south strip, the bands and the pin order and positions are fixed in
+the flow settings and scripts, and the committed pin table gives the
+positions. The insertion delay, the power and the IR drop are measured on the
+routed layout.
 
 The following remain estimates:
 

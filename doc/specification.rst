@@ -775,8 +775,9 @@ Skew window, flip-flop and SRAM clock pins     60 ps
 SRAM clock pins                                from 15 ps behind to 30 ps
                                                ahead of their registers,
                                                at SS and FF
-Port registers                                 within 20 ps of the mean
-                                               arrival
+Port registers                                 within 33.9 ps (5% of the
+                                               period) of the mean arrival,
+                                               20 ps in the port budgets
 =============================================  ===============================
 
 The nearer taps arrive early and are delayed by the balancing step. The SRAM
@@ -966,7 +967,7 @@ Total                                                                123
 =================================================  ================  =======
 
 The total draws about 195 mA. The power check of the routed netlist on the
-workload run's activity gives 317.1 mW, of which the macros take 265.8 mW. The
+workload run's activity gives 316.8 mW, of which the macros take 265.8 mW. The
 macros' view has a clock-pin energy of 1.345 pJ on each edge of both clock
 pins, which the check counts on top of the 3 mW of the estimate, so each macro
 takes about 11 mW. The static IR drop must stay within 3% on each rail,
@@ -980,7 +981,7 @@ rails together, so a stripe pitch near 20 um keeps the rail share near 2 mV.
 The macros draw most of the current through their M4 pins, so M5 straps stand
 at 2.7 um, half the M6 pitch, and every macro has two or three straps of each
 net over its pins. The routed layout drops 2.21% on VDD and 2.03% on VSS at
-317 mW.
+317 mW (the fixed-outline-and-pins run).
 
 
 Cell mix
@@ -989,14 +990,14 @@ Cell mix
 SLVT cells may be at most 25% of the cells (about 20,600 of 82,417). They are
 kept for the pointer loop and the few other paths that placed timing shows
 short. Placement of the three-channel netlist used 4.1% SLVT cells, and the
-routed layout uses 2.57%.
+routed layout uses 2.64%.
 
 Hold buffers must stay under 7% of the cell area (about 965 um2 of the
 13,781 um2 of cells with scan). The estimate is 3.6%: one
 ``HB1xp67_ASAP7_75t_L`` (0.058 um2) on each of the 3,504 macro data, mask,
 address and enable inputs (203 um2, 1.5%) and on a quarter of the 19,547 scan
-hops (283 um2, 2.1%). The routed layout has 5.71% (11,359 buffers of
-875.9 um2).
+hops (283 um2, 2.1%). The routed layout has 5.14% (10,289 buffers of
+787.0 um2).
 
 
 Measured figures
@@ -1004,5 +1005,5 @@ Measured figures
 
 The outline, the bands, the macro row's position and the pin coordinates are
 fixed at RTL freeze. The power, the IR drop and the cell shares above are
-those of the routed layout. Every figure that rests on the kit's
+those of the routed layout of the fixed-outline-and-pins run. Every figure that rests on the kit's
 typical-only macro view (macro timing, macro power) remains an estimate.
