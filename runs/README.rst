@@ -22,6 +22,7 @@ route-second-signoff        sign-off     +27.4     0         +5.6      0        
 outline-and-grid            sign-off     +12.5     0         +5.2      0         0      22,442
 clock-tree-balance          sign-off     +19.1     0         +5.8      48        0      22,090
 fixed-outline-and-pins      sign-off     +17.4     0         +7.9      68        0      22,065
+release-1.0                 release      +17.4     0         +7.9      68        0      22,065
 ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 The picture ``placed.png`` is made from the placed layout by ``make picture``,
