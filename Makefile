@@ -208,7 +208,7 @@ check-routed: $(FINAL_DIR)/dinant_dmp.def
 check-final: $(FINAL_DIR)/dinant_dmp.def
 	python3 scripts/check_final.py --reports $(ROUTE_DIR)/reports \
 		--route-log $(ORFS_DIR)/logs/asap7/dinant_dmp/base/5_2_route.log \
-		--drc-report $(ORFS_DIR)/reports/asap7/dinant_dmp/base/5_route_drc.rpt --pending signoff/pending
+		--drc-report $(ORFS_DIR)/reports/asap7/dinant_dmp/base/5_route_drc.rpt --pending tb/pending
 
 # Flow for CI, from a clean build folder
 # Each step runs in its own make call so that its progress and failure show by name.

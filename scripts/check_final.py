@@ -55,7 +55,7 @@ def main():
     parser.add_argument("--reports", type=pathlib.Path, default=pathlib.Path("build/route/reports"))
     parser.add_argument("--route-log", type=pathlib.Path, required=True)
     parser.add_argument("--drc-report", type=pathlib.Path, required=True)
-    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("tb/pending"))
     args = parser.parse_args()
 
     try:
