@@ -217,6 +217,23 @@ row ``(w / 4) mod 128``, so the store holds 512 words. Macro 0 of a bank holds
 bytes 0 to 7 of the word (bits 63:0) and macro 1 bytes 8 to 15. The macros
 register their read address, so read data follow the edge after the address.
 
+Macro clocks
+------------
+
+Each bank has two clock gates on the ungated core clock, one for the ``wclk``
+pins and one for the ``rclk`` pins of its two macros. The write gate is enabled
+by the bank's write enable, which is exactly the macros' ``wen_in``. The read
+gate is enabled by the aligner's read decision for the bank, taken before the
+row-copy bypass diverts a read, so it is high in every cycle in which
+``ren_in`` is high and also in the rare cycle whose read the copy serves. A
+macro therefore sees a clock edge in every cycle in which it is written or
+read, and in no other cycle outside scan. The store checks this rule in
+simulation at every data-path clock edge and stops the run when a write or read
+enable is high while its gate's enable is low.
+
+While a slice is disabled its data path is held in reset, where no bank is
+written or read, so both gates of every bank stay closed.
+
 Byte-masked writes
 ------------------
 
@@ -534,7 +551,10 @@ Clock gates are instances of the ``clock_gate`` wrapper around the kit's ICG
 
 * one gate for its data path, opened by the enable sequencer,
 * gates for the aligner's window and block registers and for the transcoder's
-  block register, which load once per block.
+  block register, which load once per block,
+* gates for the store's read-data capture registers and its row copy,
+* a write gate and a read gate for each bank's macro clocks (see Macro clocks
+  in the Elastic store section).
 
 The register node, configuration, counters, ``tx_data``, ``tx_valid`` and
 ``tx_event`` registers run on the ungated clock. There is no latch outside the
@@ -598,6 +618,21 @@ The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread. The flow swaps the
 flip-flops for scan flip-flops and stitches the chains, and ``scan_en`` drives
 only the clock gates' test enables in the RTL. A chain never ends on the first
 stage of a synchronizer.
+
+The macros are not in the chains. Their clocks follow ``scan_en`` as every
+other gate does:
+
+=======================  ==================================================
+Mode                     ``wclk`` and ``rclk`` of a bank
+=======================  ==================================================
+Functional               a pulse in each cycle in which the bank is written
+                         (``wclk``) or read (``rclk``)
+Scan shift               a pulse in every cycle, since ``scan_en`` opens the
+                         gates, and the macro takes whatever enables, rows
+                         and data the chains leave on its pins
+Scan capture             as in functional mode, from the enables that the
+                         shifted-in state gives
+=======================  ==================================================
 
 
 Floorplan
@@ -758,12 +793,16 @@ The trunk is routed with a rule of 0.16 um width and double spacing, because
 the width tables of M6 and M7 have no width between 0.032 and 0.16 um.
 
 The tree builder makes only the leaf trees under the taps. The trees behind
-clock gates are built first, innermost gate first. After the SRAM clock pins
-are hung on the register tree, a balancing step measures every sink and sets a
-window of 36 ps on the placement estimate below the latest fixed register. It
-moves late clock gates and SRAM clock buffers to earlier nets of their own
-gating domain, and puts chains of delay buffers in front of early branches.
-Trunk buffers stand in the logic area, never over a macro.
+clock gates are built first, innermost gate first. The macro clock gates are
+placed in the channel between their bank's two macros, beside the clock pins,
+and each drives its two pins without a buffer. A balancing step then measures
+every sink and sets a window of 36 ps on the placement estimate below the
+latest fixed register. It moves late clock gates, the macro clock gates among
+them, to earlier nets of their own gating domain, and puts chains of delay
+buffers in front of early branches. A macro clock gate's own delay is part of
+its branch, so the step places the gate's clock input that much earlier than
+the lead asks of the pins. Trunk buffers stand in the logic area, never over a
+macro.
 
 =============================================  ===============================
 Target at SS                                   Value
@@ -780,9 +819,9 @@ Port registers                                 within 33.9 ps (5% of the
                                                20 ps in the port budgets
 =============================================  ===============================
 
-The nearer taps arrive early and are delayed by the balancing step. The SRAM
-clock pins are hung on the register tree after it is built, rather than on a
-tree of their own, so that they arrive with the flip-flops beside them. A lead
+The nearer taps arrive early and are delayed by the balancing step. The macro
+clock gates hang on the register tree, rather than on a tree of their own, so
+that the pins arrive with the flip-flops beside them. A lead
 is the mean clock arrival of the registers that write a macro (or send its
 read address) less the arrival at its ``wclk`` (or ``rclk``), so a positive
 lead means that the macro is clocked first.
@@ -804,6 +843,19 @@ separately:
   read data then keep 299 ps.
 
 The clock report fails any lead or capture lag outside these bounds.
+
+A macro clock gate samples its enable at its own clock input, which is earlier
+than the macro pins by the gate's delay and its short wire, about 35 ps at SS,
+and its enable setup (about 50 ps at SS) equals the macro's. Its enable budget
+in the next section is therefore about 30 ps below that of ``ren_in``. The read
+gate's enable does not lengthen the pointer loop, because it is the bank's read
+decision itself, taken before the row-copy bypass compares the read row with
+the write row. That compare and the final gating of ``ren_in`` follow the
+decision and took about 120 ps at SS on the routed layout of release 1.0
+(fixed-outline-and-pins run), where ``ren_in`` had 36.8 ps of slack. The read
+gate's enable is thus expected to keep about 120 ps, and nothing in the loop
+waits for the gate. The write gate's enable is the decoded write masks, which
+had 153.8 ps of slack at ``wen_in`` in that run.
 
 ``clk_reg`` has a small tree of its own in the south strip, held to the same
 insertion limit and window.
@@ -831,6 +883,8 @@ m          reserve for the change from placed to routed parasitics         30
 t_acc      macro access time (typical view, derated by 10%)                240
 t_msu      macro setup (typical view, derated by 10%)                      55
 t_adv      SRAM clock lead against the registers' mean (negative: behind)  -15 to +30
+t_gsu      ICG enable setup (``ICGx2_ASAP7_75t_L``, 20 to 40 ps slews)     50
+t_g        macro clock gate, clock to output and wire to the pins          35
 =========  ==============================================================  =====
 
 .. list-table::
@@ -858,6 +912,9 @@ t_adv      SRAM clock lead against the registers' mean (negative: behind)  -15 t
    * - Register to macro input, pointer loop included
      - (T - U - t_msu - 30 - s/2 - d) / 1.05 - t_cq
      - 447 ps
+   * - Register to macro clock gate enable
+     - (T - U - t_gsu - t_g - 30 - s/2 - d) / 1.05 - t_cq
+     - 419 ps
    * - Register port, each way
      - 4,000 - 2,200 - U - s - (t_cq + t_su)
      - 1.6 ns
@@ -966,12 +1023,47 @@ Leakage at 100 C                                   82,417 cells      1
 Total                                                                123
 =================================================  ================  =======
 
-The total draws about 195 mA. The power check of the routed netlist on the
-workload run's activity gives 316.8 mW, of which the macros take 265.8 mW. The
-macros' view has a clock-pin energy of 1.345 pJ on each edge of both clock
-pins, which the check counts on top of the 3 mW of the estimate, so each macro
-takes about 11 mW. The static IR drop must stay within 3% on each rail,
-18.9 mV of 0.63 V, at the workload's power.
+The total draws about 195 mA. The macros' view adds a clock-pin energy of
+1.345 pJ on each edge of both clock pins, which the power check counts on top
+of the 3 mW of the estimate. With both pins on the free-running clock, as in
+release 1.0, that is 7.9 mW for each macro, and the check of its routed netlist
+on the workload run's activity gave 316.8 mW (the fixed-outline-and-pins run):
+
+==============  =======  =======
+Part            Cells    mW
+==============  =======  =======
+Macros          24       265.8
+Flip-flops      19,499   24.7
+Clock tree      1,007    13.4
+Clock gates     30       0.1
+Hold buffers    10,337   2.1
+Other logic     70,157   10.6
+Total                    316.8
+==============  =======  =======
+
+The same run gives each bank's share of cycles with a write and with a read,
+alike within 0.005 in every slice and bank. A write may fill two banks in one
+cycle, and a block read takes all four:
+
+=======================================  ===============
+Pin                                      Share of cycles
+=======================================  ===============
+``wen_in`` high                          0.235 to 0.236
+``ren_in`` high                          0.131 to 0.136
+``wclk`` and ``rclk`` pulses, ungated    1.000
+=======================================  ===============
+
+The macro clock gates (see Macro clocks) leave a pulse on ``wclk`` only in the
+write cycles and on ``rclk`` only in the read cycles, plus the rare reads that
+the row copy serves. Each macro's clock-pin power then falls to (0.236 +
+0.136) x 2 x 1.345 pJ x 1.475 GHz = 1.5 mW, and with 0.15 mW for its other
+pins and leakage and the 3 mW of the estimate, a macro takes 4.6 mW. The 24
+macros take 111 mW, the rest of the block stays near its 51 mW, and the 24
+gates add about 0.1 mW, so the block is expected to draw about 162 mW on the
+workload, against a target of 200 mW.
+
+The static IR drop must stay within 3% on each rail, 18.9 mV of 0.63 V, at the
+workload's power.
 
 The M9 stripes feed the rails through via stacks. A rail between two stacks a
 distance L apart drops J R L^2 / 8, with about 1.4 uA/um of rail current
