@@ -60,6 +60,11 @@ module elastic_store (
       wire [6:0]   read_row = rd_row[7*bank +: 7];
       wire [127:0] macro_data;
       wire         capture_clock;
+      wire         write_clock;
+      wire         read_clock;
+      wire         macro_read = rd_en[bank] & ~read_conflict[bank];
+      wire         write_clock_enable = write_enable;
+      wire         read_clock_enable = rd_en[bank];
       reg  [127:0] capture;
 
       // Widen the byte mask to bits
@@ -70,12 +75,38 @@ module elastic_store (
       // Divert a read of the row being written to the fill copy
       assign read_conflict[bank] = rd_en[bank] & write_enable & (read_row == write_row);
 
+      // Clock the macros only in their write and read cycles
+      // The read gate takes the read decision ahead of the row-conflict compare, which keeps the compare off the
+      // gate's enable path. In a conflict cycle the macros get an edge with ren_in low.
+      clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_clock_enable),
+        .test_enable (scan_en),
+        .clk_gated   (write_clock)
+      );
+
+      clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_clock_enable),
+        .test_enable (scan_en),
+        .clk_gated   (read_clock)
+      );
+
+      // Stop on a macro access that its gate would miss
+      always @(posedge clk_dp) begin
+        if (!rst && !scan_en) begin
+          assert (~write_enable | write_clock_enable);
+          assert (~macro_read | read_clock_enable);
+        end
+      end
+
       for (half = 0; half < 2; half = half + 1) begin : g_macro
         ram_128x64_1r1w u_ram (
-          .clk          (clk_dp),
-          .read_enable  (rd_en[bank] & ~read_conflict[bank]),
+          .read_clock   (read_clock),
+          .read_enable  (macro_read),
           .read_row     (read_row),
           .read_data    (macro_data[64*half +: 64]),
+          .write_clock  (write_clock),
           .write_enable (write_enable),
           .write_row    (write_row),
           .write_data   (wr_data[64*half +: 64]),

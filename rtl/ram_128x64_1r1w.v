@@ -1,10 +1,11 @@
 // Store macro wrapper
 
 module ram_128x64_1r1w (
-  input  wire        clk,
+  input  wire        read_clock,
   input  wire        read_enable,
   input  wire [6:0]  read_row,
   output wire [63:0] read_data,
+  input  wire        write_clock,
   input  wire        write_enable,
   input  wire [6:0]  write_row,
   input  wire [63:0] write_data,
@@ -12,8 +13,8 @@ module ram_128x64_1r1w (
 );
 
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clock),
+    .wclk      (write_clock),
     .ren_in    (read_enable),
     .raddr_in  (read_row),
     .rdata_out (read_data),

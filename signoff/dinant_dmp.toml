@@ -189,3 +189,8 @@ release = true
 patch = "tests/faults/counter_read_tear.patch"
 fails = "bench:run/test=counters"
 release = true
+
+[[fault]]
+patch = "tests/faults/read_gate_block_only.patch"
+fails = "bench:run/test=workload"
+release = true
