@@ -1,5 +1,12 @@
 # Repair on extracted wires
 
+# Read the constraints on the routed wires
+# The port budgets' reference register is picked anew on the extracted clock, as sign-off picks it.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $::env(FUNCTIONAL_SDC)
+set_propagated_clock [all_clocks]
+
 # Mend hold and setup on the routed wires
 # The earlier repairs saw estimated wires only.
 set_dont_use $::env(DONT_USE_CELLS)
