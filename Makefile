@@ -44,7 +44,7 @@ PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/confi
 REPORT_INPUTS := $(RESULTS)/3_place.odb flow/report_place.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/route.mk flow/clock_trunk.tcl flow/cts_post.tcl flow/clock_balance.tcl \
 	constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
-ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk flow/route_layers.tcl $(ROUTE_HOOKS) \
+ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk flow/route_layers.tcl flow/global_route_pre.tcl $(ROUTE_HOOKS) \
 	constraints/func.sdc constraints/interfaces.sdc
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/route.mk flow/final_rc.tcl flow/final_outputs.tcl flow/picture.tcl \
 	flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc

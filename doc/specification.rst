@@ -795,14 +795,14 @@ the width tables of M6 and M7 have no width between 0.032 and 0.16 um.
 The tree builder makes only the leaf trees under the taps. The trees behind
 clock gates are built first, innermost gate first. The macro clock gates are
 placed in the channel between their bank's two macros, beside the clock pins,
-and each drives its two pins without a buffer. A balancing step then measures
-every sink and sets a window of 36 ps on the placement estimate below the
-latest fixed register. It moves late clock gates, the macro clock gates among
-them, to earlier nets of their own gating domain, and puts chains of delay
-buffers in front of early branches. A macro clock gate's own delay is part of
-its branch, so the step places the gate's clock input that much earlier than
-the lead asks of the pins. Trunk buffers stand in the logic area, never over a
-macro.
+and each drives its two pins without a buffer. The two pins load a gate with
+about 50 fF, on which an ``ICGx2_ASAP7_75t_L`` takes 136 ps at SS and 63 ps at
+FF, so the macro clock gates are ``ICGx5_ASAP7_75t_L``. A balancing step then
+measures every sink and sets a window of 36 ps on the placement estimate below
+the latest fixed register. It moves late clock gates, the macro clock gates
+among them, to earlier nets of their own gating domain, and puts chains of
+delay buffers in front of early branches. Trunk buffers stand in the logic
+area, never over a macro.
 
 =============================================  ===============================
 Target at SS                                   Value
@@ -845,15 +845,16 @@ separately:
 The clock report fails any lead or capture lag outside these bounds.
 
 A macro clock gate samples its enable at its own clock input, which is earlier
-than the macro pins by the gate's delay and its short wire, about 35 ps at SS,
-and its enable setup (about 50 ps at SS) equals the macro's. Its enable budget
-in the next section is therefore about 30 ps below that of ``ren_in``. The read
+than the macro pins by the gate's delay into the two pins and its short wire,
+about 70 ps at SS, and its enable setup (about 50 ps at SS) equals the macro's.
+Its enable budget in the next section is therefore about 60 ps below that of
+``ren_in``. The read
 gate's enable does not lengthen the pointer loop, because it is the bank's read
 decision itself, taken before the row-copy bypass compares the read row with
 the write row. That compare and the final gating of ``ren_in`` follow the
 decision and took about 120 ps at SS on the routed layout of release 1.0
 (fixed-outline-and-pins run), where ``ren_in`` had 36.8 ps of slack. The read
-gate's enable is thus expected to keep about 120 ps, and nothing in the loop
+gate's enable is thus expected to keep about 90 ps, and nothing in the loop
 waits for the gate. The write gate's enable is the decoded write masks, which
 had 153.8 ps of slack at ``wen_in`` in that run.
 
@@ -883,8 +884,8 @@ m          reserve for the change from placed to routed parasitics         30
 t_acc      macro access time (typical view, derated by 10%)                240
 t_msu      macro setup (typical view, derated by 10%)                      55
 t_adv      SRAM clock lead against the registers' mean (negative: behind)  -15 to +30
-t_gsu      ICG enable setup (``ICGx2_ASAP7_75t_L``, 20 to 40 ps slews)     50
-t_g        macro clock gate, clock to output and wire to the pins          35
+t_gsu      ICG enable setup (``ICGx5_ASAP7_75t_L``, 20 to 40 ps slews)     50
+t_g        macro clock gate, clock to output into 50 fF, and its wire       70
 =========  ==============================================================  =====
 
 .. list-table::
@@ -914,7 +915,7 @@ t_g        macro clock gate, clock to output and wire to the pins          35
      - 447 ps
    * - Register to macro clock gate enable
      - (T - U - t_gsu - t_g - 30 - s/2 - d) / 1.05 - t_cq
-     - 419 ps
+     - 385 ps
    * - Register port, each way
      - 4,000 - 2,200 - U - s - (t_cq + t_su)
      - 1.6 ns

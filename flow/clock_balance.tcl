@@ -106,25 +106,46 @@ proc distance {first second} {
     expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}
 }
 
-# Return the aim for an SRAM's clock pins below a net, or an empty string where the net clocks more than one macro
-# An SRAM aims at 25 ps ahead of the mean arrival of the registers that write it, as far as the window allows.
+# Return the aim for the SRAM clock pins below a net, or an empty string where the net clocks registers too
+# An SRAM pin aims at 8 ps ahead of the mean arrival of the registers that write the macro (for wclk) or send
+# its read address and enable (for rclk), as far as the window allows. The gated SRAM branches led by 6 to 15 ps
+# more at FF than at SS, and the leads spread by about 17 ps either way of the aim, so this keeps them within the
+# specification's -15 to +30 ps at both corners.
 proc sram_aim {net window_start window_end} {
-    set macros [lsort -unique [lmap pin [sinks_below $net] {[$pin getInst] getName}]]
-    if {[llength $macros] != 1 || ![[[[ord::get_db_block] findInst [lindex $macros 0]] getMaster] isBlock]} {
-        return ""
-    }
+    set pins [sinks_below $net]
     set total 0.0
     set count 0
-    foreach bus {waddr_in wdata_in wmask_in} {
-        foreach pin [get_fanin -to [get_pins [lindex $macros 0]/${bus}*] -startpoints_only -flat] {
-            set total [expr {$total + [get_property $pin arrival_max_rise]}]
-            incr count
+    foreach pin $pins {
+        set inst [$pin getInst]
+        if {![[$inst getMaster] isBlock]} {
+            return ""
+        }
+        set buses [expr {[[$pin getMTerm] getName] eq "rclk" ? "raddr_in ren_in" : "waddr_in wdata_in wmask_in"}]
+        foreach bus $buses {
+            foreach start [get_fanin -to [get_pins [$inst getName]/${bus}*] -startpoints_only -flat] {
+                set total [expr {$total + [get_property $start arrival_max_rise]}]
+                incr count
+            }
         }
     }
     if {!$count} {
         return ""
     }
-    expr {min(max($total / $count - 25.0, $window_start + 3.0), $window_end - 3.0)}
+    expr {min(max($total / $count - 8.0, $window_start + 3.0), $window_end - 3.0)}
+}
+
+# Return true for a clock gate that drives only SRAM clock pins
+proc drives_macros {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set sinks [[[$inst findITerm GCLK] getNet] getITerms]
+    foreach iterm $sinks {
+        if {$iterm ne [$inst findITerm GCLK] && ![[[$iterm getInst] getMaster] isBlock]} {
+            return 0
+        }
+    }
+    expr {[llength $sinks] > 1}
 }
 
 # Return the sink pins below a net
@@ -180,7 +201,7 @@ proc unhang_cell {inst feeder net} {
     }
 }
 
-# Bring a late gate or SRAM buffer earlier
+# Bring a late clock gate earlier
 # The candidates are the nets of the cell's own domain that have a load within 60 um, taken by the arrival at that
 # load plus 17 ps for a feeding buffer and 0.1 ps/um for the wire beyond it. The four latest that are not much later
 # than wanted are each tried fed and straight, and measured. A try is scored by how far the cell's last sink lies
@@ -194,7 +215,7 @@ proc hang_earlier {inst aim window_end all_pins} {
     lassign [arrival_range $pins] low high
     set wanted [expr {[pin_arrival $input] + $aim - ($low + $high) / 2.0}]
     set latest [lindex [arrival_range $all_pins] 1]
-    set weight [expr {[string match clk_sram_* [$inst getName]] ? 1.0 : 0.1}]
+    set weight [expr {[drives_macros $inst] ? 1.0 : 0.1}]
     set centre [expr {($low + $high) / 2.0}]
     set before [expr {max($high - $window_end, 0.0) + $weight * max($centre - $aim, 0.0)
         + 0.05 * max($aim - $centre, 0.0)}]
@@ -203,7 +224,7 @@ proc hang_earlier {inst aim window_end all_pins} {
         set name [$candidate getName]
         set driver $clock_driver($name)
         if {$candidate eq $net || $candidate eq [$output getNet] || [is_trunk_net $name]
-            || $clock_domain($name) ne $clock_domain([$net getName]) || [string match clk_sram_* [$driver getName]]} {
+            || $clock_domain($name) ne $clock_domain([$net getName])} {
             continue
         }
         set span 1e30
@@ -291,7 +312,7 @@ puts $report [format "Before balancing: clk_core sinks %.1f to %.1f ps" $clock_l
 
 # Sort the tree cells
 # Gates on a tap net stay where the tree builder put them, and they, the registers below them and the ungated
-# registers are fixed. The other gates and the SRAM buffers may move to another net of their domain.
+# registers are fixed. The other gates, the SRAM clock gates among them, may move to another net of their domain.
 set movable_cells {}
 set fixed_pins {}
 array set below_movable {}
@@ -306,7 +327,7 @@ foreach net $clock_order {
     foreach inst $clock_cells($name) {
         set gate [expr {[string match ICG* [[$inst getMaster] getName]]
             && ![string match clk_trunk_* [$clock_driver($name) getName]]}]
-        set movable [expr {![is_trunk_net $name] && ([string match clk_sram_* [$inst getName]] || $gate)}]
+        set movable [expr {![is_trunk_net $name] && $gate}]
         if {$movable} {
             lappend movable_cells $inst
         }
@@ -319,11 +340,11 @@ foreach net $clock_order {
 # mean, which keeps the routed window inside the specification's 60 ps with room for sign-off's parasitics.
 set window_end [lindex [arrival_range $fixed_pins] 1]
 set window_start [expr {$window_end - 36.0}]
-puts [format "balance: window %.1f to %.1f ps, %d gates and SRAM buffers may move" $window_start $window_end \
+puts [format "balance: window %.1f to %.1f ps, %d gates may move" $window_start $window_end \
     [llength $movable_cells]]
 set all_pins [sinks_below [[ord::get_db_block] findNet clk_core]]
 
-# Bring the late gates and SRAM buffers earlier
+# Bring the late gates earlier
 # The registers of a gate aim at the middle of the window.
 foreach inst $movable_cells {
     set child [[lindex [clock_pins $inst] 1] getNet]
@@ -344,9 +365,16 @@ foreach inst $movable_cells {
 read_clock_tree
 measure_clock_tree
 
-# Set the window again below the latest sink
-# A gate that no net within reach brings into the window moves its end.
-set window_end $clock_high(clk_core)
+# Set the window again below the latest flip-flop
+# A gate that no net within reach brings into the window moves its end. The SRAM pins keep to their aims instead,
+# so that one SRAM clock gate left late cannot drag every branch of the tree after it.
+set register_pins {}
+foreach pin $all_pins {
+    if {![[[$pin getInst] getMaster] isBlock]} {
+        lappend register_pins $pin
+    }
+}
+set window_end [lindex [arrival_range $register_pins] 1]
 set window_start [expr {$window_end - 36.0}]
 puts [format "balance: clk_core sinks %.1f to %.1f ps after the moves, window %.1f to %.1f ps" $clock_low(clk_core) \
     $clock_high(clk_core) $window_start $window_end]

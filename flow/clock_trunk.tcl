@@ -26,22 +26,39 @@ if {[info exists ::env(TREE_BUILDER_ARGS)]} {
 # The platform's clock wire value is for the lower layers and makes every tree far too slow.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off their nets
-# They are hung on the register tree once it is built, a stage ahead of the flip-flops beside them, so that the
-# tree builder does not give them a macro tree of their own.
-set ::sram_clock_pins {}
+# Place each SRAM clock gate between the clock pins that it drives
+# A bank's two macros face each other across a channel with their pins on its edges, so the gate drives both
+# pins without a buffer. The tree builder leaves these nets alone, and the balancing step moves the gates' inputs.
+set macro_gate_nets {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin {wclk rclk} {
-        set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-            lappend ::sram_clock_pins [list [$inst getName] $pin [$net getName]]
-            $iterm disconnect
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins $iterm
         }
     }
+    if {![llength $pins]} continue
+    if {[llength $pins] != [llength [$net getITerms]] - 1} {
+        error "trunk: [$inst getName] drives macro clock pins and other cells"
+    }
+    set x 0
+    set y 0
+    foreach iterm $pins {
+        set box [$iterm getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / double([llength $pins] * $dbu) - [[$inst getMaster] getWidth] / 2.0 / $dbu}]
+    set y [expr {$y / double([llength $pins] * $dbu)}]
+    set x [expr {round($x / $site_width) * $site_width}]
+    set y [expr {round($y / $row_height) * $row_height}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend macro_gate_nets [$net getName]
 }
-puts "trunk: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+puts "trunk: [llength $macro_gate_nets] SRAM clock gates placed beside their pins"
 
 # Find the bands, their macro rows and the south strip
 set macro_boxes {}
@@ -197,11 +214,15 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_nets $trunk_names]
 
-# Upsize the clock gates of large trees
+# Upsize the clock gates of large trees and of the SRAM clocks
 # An ICGx2 that drives the root of a 3,000-sink tree takes 90 ps, which puts its registers far behind the rest.
+# Two macro clock pins load a gate with about 50 fF, on which an ICGx2 took 136 ps at SS and 63 ps at FF, so the
+# SRAM pins led their registers by 25 ps more at FF than at SS.
 set large_gate_master [$db findMaster ICGx5_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && [llength [[[$inst findITerm GCLK] getNet] getITerms]] > 500} {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {[llength [$net getITerms]] > 500 || [$net getName] in $macro_gate_nets} {
         $inst swapMaster $large_gate_master
     }
 }
@@ -227,8 +248,10 @@ proc gate_depth {inst} {
 }
 set gated_nets {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        dict lappend gated_nets [gate_depth $inst] [[[$inst findITerm GCLK] getNet] getName]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net_name [[[$inst findITerm GCLK] getNet] getName]
+    if {$net_name ni $macro_gate_nets} {
+        dict lappend gated_nets [gate_depth $inst] $net_name
     }
 }
 

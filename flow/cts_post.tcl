@@ -1,33 +1,10 @@
-# SRAM clocks, port budgets and repair after the tree
+# Clock balance, port budgets and repair after the tree
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Return the clock nets of the tree below a net, with their depth
-proc tree_below {net} {
-    set found [list [list $net 0]]
-    set front [list $net]
-    for {set depth 1} {[llength $front]} {incr depth} {
-        set next {}
-        foreach parent $front {
-            foreach iterm [$parent getITerms] {
-                set inst [$iterm getInst]
-                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend next [$out getNet]
-                        lappend found [list [$out getNet] $depth]
-                    }
-                }
-            }
-        }
-        set front $next
-    }
-    return $found
-}
 
 # Return the instance that drives a net, or NULL
 proc driver_of {net} {
@@ -39,95 +16,8 @@ proc driver_of {net} {
     return NULL
 }
 
-# Return the mean late arrival at the flip-flop clock pins on a list of nets
-proc mean_register_arrival {nets} {
-    set total 0.0
-    set count 0
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
-                && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-                set total [expr {$total + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
-                incr count
-            }
-        }
-    }
-    expr {$count ? $total / $count : 0.0}
-}
-
-# Hang each SRAM on the register tree of its old net through a buffer of its own
-# The two clock pins of a macro load a tree net as much as a dozen flip-flops, so each macro gets a buffer beside
-# its pins. The buffer's input goes on the nearest tree net two levels above the flip-flops' leaf nets, so the
-# macro sees one buffer fewer than the flip-flops. Higher nets lie further from the macros, and their wire left
-# the macros later still.
-set sram_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set sram_nets [dict create]
-foreach entry $::sram_clock_pins {
-    lassign $entry name pin net_name
-    dict lappend sram_nets $net_name $name
-}
-set hung {}
-dict for {net_name names} $sram_nets {
-    set tree [tree_below [$block findNet $net_name]]
-    set leaves [lmap item $tree {lindex $item 0}]
-    set registers [mean_register_arrival $leaves]
-
-    # Find the usual depth of the leaf nets, those that reach flip-flops
-    set depths {}
-    foreach item $tree {
-        lassign $item net depth
-        if {[mean_register_arrival [list $net]] > 0} {
-            dict incr depths $depth
-        }
-    }
-    set leaf_depth [lindex [lsort -integer -index 1 -stride 2 -decreasing $depths] 0]
-    set candidates {}
-    foreach item $tree {
-        if {[lindex $item 1] == max(0, $leaf_depth - 2)} {
-            lappend candidates [lindex $item 0]
-        }
-    }
-
-    foreach name [lsort -unique $names] {
-        set inst [$block findInst $name]
-        set box [[$inst findITerm wclk] getBBox]
-        set best ""
-        set best_distance 1e30
-        foreach candidate $candidates {
-            lassign [[driver_of $candidate] getOrigin] x y
-            set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-            if {$distance < $best_distance} {
-                set best $candidate
-                set best_distance $distance
-            }
-        }
-        set index [llength $hung]
-        set buffer [odb::dbInst_create $block $sram_master clk_sram_${index}_buf]
-        set side [expr {[$inst getOrient] eq "MY" ? 400 : -1400}]
-        $buffer setLocation [expr {[$box xMin] + $side}] [$box yMin]
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clk_sram_$index]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $best
-        [$buffer findITerm Y] connect $net
-        [$inst findITerm wclk] connect $net
-        [$inst findITerm rclk] connect $net
-        lappend hung [list $name [$best getName] $registers]
-    }
-}
-estimate_parasitics -placement
-set report [open $::env(REPORTS_DIR)/sram_clocks.txt w]
-foreach entry $hung {
-    lassign $entry name net_name registers
-    set arrival [get_property [get_pins $name/wclk] arrival_max_rise]
-    puts $report [format "%-70s %-50s arrival %6.1f ps, tree's flip-flops %6.1f ps, ahead %5.1f ps" $name $net_name \
-        $arrival $registers [expr {$registers - $arrival}]]
-}
-close $report
-puts "cts: [llength $hung] SRAMs hung on the register tree"
-report_clock_latency
-
 # Balance the tree
+report_clock_latency
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # Give each analyzer output a driver of its own

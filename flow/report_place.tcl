@@ -52,6 +52,24 @@ foreach {corner delay} {slow max fast min} {
     }
 }
 
+# Report the macro clock gates' enables beside the macro pins that they clock
+# The clocks are ideal here, so a gate's enable is judged at the macro pins' edge; the gate's own delay comes off
+# its budget only once the tree is built.
+if {$mode eq "func"} {
+    foreach {label pattern} {"read gate enable" *.u_read_gate.u_icg/ENA "macro ren_in" *.u_macro/ren_in \
+        "write gate enable" *.u_write_gate.u_icg/ENA "macro wen_in" *.u_macro/wen_in} {
+        set pins [get_pins $pattern]
+        if {![llength $pins]} {
+            error "report: no $label pins"
+        }
+        set worst 1e30
+        foreach pin $pins {
+            set worst [expr {min($worst, [get_property $pin slack_max])}]
+        }
+        puts $summary [format "func slow setup: %-18s %3d pins, worst slack %.1f ps" $label [llength $pins] $worst]
+    }
+}
+
 # Check every endpoint for a timing constraint
 # The reset pins are asynchronous and have no input delay, so the timer lists their synchronizers' first stages
 # as unconstrained although a set_max_delay bounds them. Only an endpoint with no timed path at all counts.

@@ -23,7 +23,7 @@ export SHIFT_ROUTED_HOLD_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

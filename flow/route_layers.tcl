@@ -6,13 +6,6 @@ if {[info exists ::env(TRUNK_LAYERS_TCL)]} {
 }
 set_wire_rc -clock -layer M5
 
-# Read the constraints again with the tree built
-# The port budgets count from the mean clock arrival at the registers, which the tree's repairs have moved since the
-# saved SDC was written.
-set ::clock_tree_built 1
-read_sdc $::env(FUNCTIONAL_SDC)
-set_propagated_clock [all_clocks]
-
 # Keep M7 along the spine for the trunk
 # Signal and leaf clock wires on the spine's M7 tracks made the 0.16 um trunk jog from track to track, and one jog
 # left a spacing violation between two of its own wide segments. The global router sees a fifth of M7's tracks
