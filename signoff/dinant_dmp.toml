@@ -33,6 +33,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# power on the workload, with the macro clocks gated
+[[goal]]
+figure = "power_mw"
+max = 200
+
 # register-file macro
 [[macro]]
 name = "fakeregfile_128x64"
