@@ -341,3 +341,97 @@ fixed-outline-and-pins run now show.
        budgets take 20 ps. The framer inputs, which lose up to 4.7 ps of
        budget, keep 17.4 ps of setup slack at SS.
      - Sign-off ``clocks`` and ``slack``
+
+
+Gated macro clocks
+==================
+
+For release 1.1 the macros' clock pins were put behind clock gates, an RTL
+change after freeze whose reason is the power of release 1.0 (316.8 mW, of
+which the macros' clock pins drew 190 mW). The changed Elastic store, Clock
+gates, Scan, Clock tree, Timing budgets and Power sections were reviewed
+against the requirements, by a review that had no part in the change and saw
+only the specification and the changed unit's RTL. It found no cycle in which
+a macro is written or read while its gate's enable is low, across reset entry
+and exit, slice disable and enable, the row copy, the held-word read, a
+restart and scan capture. Its cases follow, each with what the specification
+and the layout of the gated-macro-clocks run now show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - What the design does
+     - Covered by
+   * - DR-28
+     - medium
+     - The power run's bank shares (0.236 written, 0.136 read) are averaged
+       over the whole workload run, about half of which carries no traffic.
+       Over the traffic cycles alone (0.464 and 0.293 a bank) the same
+       arithmetic gives about 199 mW, and at the 100GbE line rate about
+       167 mW. Ungated, the macros' power did not depend on the traffic.
+     - The Power section gives the figure of the whole workload run, which
+       is what sign-off measures (163.6 mW), and both estimates beside it.
+       The power of the traffic alone is not measured.
+     - Sign-off ``power``
+   * - DR-29
+     - low
+     - With FILL at 0, its reset value and the workload's setting, about
+       half the block reads meet the word being written, and the row copy
+       serves them. The read gate then pulses ``rclk`` with ``ren_in`` low,
+       so the macros are clocked in cycles without a read.
+     - The Macro clocks, Scan and Power sections say that ``rclk`` pulses on
+       every read decision. The workload measures 0.143 to 0.151 of the
+       cycles with an ``rclk`` pulse against 0.131 to 0.136 with ``ren_in``
+       high, and the power check counts the pulses.
+     - Sign-off ``power``, ``runs/gated-macro-clocks.rst``
+   * - DR-30
+     - low
+     - An ``ICGx5_ASAP7_75t_L`` takes 77 to 81 ps into the 50 fF of two
+       macro clock pins at SS and needs 51 to 54 ps of enable setup, not
+       70 ps with its wire and 50 ps. The gate enable's budget is then
+       about 369 ps, not 385 ps.
+     - The Timing budgets section takes 83 ps and 54 ps, which gives
+       369 ps. The routed layout keeps 58.9 ps of setup slack at the read
+       gates' enables and 106.4 ps at the write gates'.
+     - Sign-off ``slack`` (clock gating checks)
+   * - DR-31
+     - low
+     - The Clock gates section named ``ICGx2_ASAP7_75t_L`` for every gate,
+       while the macro clock gates are ``ICGx5_ASAP7_75t_L``. The swap
+       happens at the tree step, so placed timing sees an ICGx2 into 50 fF.
+     - The Clock gates section says which gates the tree step upsizes and
+       that placed timing sees the ICGx2.
+     - The placement report
+   * - DR-32
+     - low
+     - The assertion that stops a simulation on an access whose gate
+       enable is low cannot fail on the RTL as built, because each enable
+       is the access enable or contains it. It samples on the data-path
+       clock outside reset, so nothing checks that the gates stay closed in
+       a disabled slice.
+     - The assertion guards the rule against a later change of the
+       enables, and failed in every bench run when a release fault cut the
+       read gate to block reads. The closed gates of a disabled slice rest
+       on the reset state (write masks 0, no read decision) and are not
+       checked by any simulation.
+     - The release fault ``read_gate_block_only``
+   * - DR-33
+     - low
+     - The 200 mW power target is in neither the statement of work nor the
+       limits, so nothing judges it.
+     - The target is the specification's, and the sign-off configuration
+       holds ``power_mw`` to it as a goal.
+     - Sign-off ``goals``
+   * - DR-34
+     - low
+     - The macro clock gates drive only macro pins, and the macros are on no
+       scan chain, so a stuck enable of a macro clock gate (a bank never
+       written, for one) is not observable in scan.
+     - Not mended. The Scan section lists these faults as untestable by
+       scan, as the macros' own inputs already were, and leaves them to a
+       functional or memory test in production.
+     - None

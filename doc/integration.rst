@@ -142,14 +142,14 @@ clock tree path, here at a clock slew of zero and without the 5% derates:
 ==========  ========================  ========================
 Corner      ``clk_core`` (ps)         ``clk_reg`` (ps)
 ==========  ========================  ========================
-SS          263.6 to 321.9            41.5 to 45.5
-TT          200.9 to 245.0            31.6 to 34.5
-FF          164.8 to 203.4            26.0 to 28.4
+SS          269.2 to 321.9            47.7 to 51.6
+TT          200.7 to 239.9            36.4 to 39.6
+FF          160.3 to 197.6            30.4 to 33.1
 ==========  ========================  ========================
 
 Balance your tree so that the block's ``clk_core`` pin is reached that much
 earlier than the flip-flops of the framer and analyzer that talk to it, taking
-the mean of the minimum and maximum (292.8 ps at SS, 184.1 ps at FF) as the
+the mean of the minimum and maximum (295.6 ps at SS, 179.0 ps at FF) as the
 block's register arrival. With propagated clocks at the top the timer adds the
 model's clock tree path to every arc, so the ports' setup and hold are then
 judged correctly at each corner. The latency grows with the slew at the pin,
@@ -161,12 +161,18 @@ Port budgets
 ============
 
 The port budgets count from the mean clock arrival at the block's registers,
-not from the clock pin. The framer's data must reach the west pins no later
-than 250 ps before the next ``clk_core`` edge at the block's registers, and the
-analyzer must allow 340 ps from the same edge to its own registers. The
-register port allows 2.2 ns each way within the 4 ns ``clk_reg`` period. In
-the block, the framer inputs keep 27 ps of setup slack and the analyzer outputs
-119 ps at SS, as the timing model gives them under these budgets (see the
+not from the clock pin. The framer's data may arrive at the west pins up to
+250 ps after a ``clk_core`` edge, which leaves the block the remaining 428 ps
+of the period to its first registers (290 ps of logic and wire after the
+overheads in the specification's Timing budgets section). The block's analyzer
+outputs are valid at the east pins 340 ps before the next ``clk_core`` edge,
+which leaves the analyzer 340 ps from the pins to its own registers and the
+block 338 ps from its last registers to the pins (200 ps of logic and wire).
+On the register port the master's inputs may arrive up to 2.2 ns after a
+``clk_reg`` edge, and ``reg_ack`` and ``reg_rdata`` are valid 2.2 ns before the
+next one. In
+the block, the framer inputs keep 172 ps of setup slack and the analyzer outputs
+74 ps at SS, as the timing model gives them under these budgets (see the
 timing model check below).
 
 ``make model-check`` times the block twice under these budgets, at SS and FF:
@@ -179,7 +185,7 @@ the model's output tables at the 10 fF load (up to 1.2 ps at SS) and 0.5% of
 the path for the difference between the timer that wrote the model and the one
 that reads it. The last term is measured on these views, where paths read
 through no interpolated table differ by up to 0.33%. Every group agrees, the
-largest difference being 0.76 ps against a tolerance of 3.79 ps (analyzer
+largest difference being 0.75 ps against a tolerance of 3.99 ps (analyzer
 outputs, setup at SS).
 
 
@@ -246,21 +252,26 @@ the power pins are its M9 stripes, which you feed from above. The block's signal
 use M1 to M7 and its mesh covers M8 and M9, so the top routes no signal across
 the block.
 
-The block draws 316.8 mW at SS on the sustained workload, of which the 24
-macros take 265.8 mW (an estimate from their view's clock-pin energy and 3 mW
-each), about 503 mA at 0.63 V. Its own static IR drop from its power pins is
-2.21% on VDD and 2.03% on VSS at that power, against 3% each. That drop
-counts against the chip's budget, because the drops of the levels add. The
-chip's grid must therefore deliver the supply at the block's pins within the
-chip's budget less the block's share, which you should take as 2.3% of VDD
-on each rail for this layout. The figures come from the whole sign-off run of
-the fixed-outline-and-pins run.
+The block draws 163.6 mW at SS on the sustained workload, of which the 24
+macros take 112.1 mW (an estimate from their view's clock-pin energy and 3 mW
+each), about 260 mA at 0.63 V. The macros' clock pins are gated, so the
+block's power follows the traffic: the workload run carries traffic in about
+half of its cycles, and over traffic alone the block is estimated at about
+199 mW. Its own static IR drop from its power pins is 0.97% on VDD and 1.14%
+on VSS at the workload's power, against 3% each. That drop counts against the
+chip's budget, because the drops of the levels add. The chip's grid must
+therefore deliver the supply at the block's pins within the chip's budget less
+the block's share, which you should take as 1.5% of VDD on each rail for this
+layout, which leaves room for the traffic's higher power. The figures come from
+the whole sign-off run of the gated-macro-clocks run.
 
 
 Fixed and provisional items
 ===========================
 
-The RTL is frozen with ``NUM_CHANNELS`` = 3. The outline (158.922 x 254.340
+The RTL is frozen with ``NUM_CHANNELS`` = 3. Release 1.1 changed it once after
+the freeze, to gate the macro clocks, and kept every port, register and cycle
+of the interface. The outline (158.922 x 254.340
 um), the south strip, the bands and the pin order and positions are fixed in
 the flow settings and scripts, and the committed pin table gives the
 positions. The insertion delay, the power and the IR drop are measured on the

@@ -225,11 +225,14 @@ pins and one for the ``rclk`` pins of its two macros. The write gate is enabled
 by the bank's write enable, which is exactly the macros' ``wen_in``. The read
 gate is enabled by the aligner's read decision for the bank, taken before the
 row-copy bypass diverts a read, so it is high in every cycle in which
-``ren_in`` is high and also in the rare cycle whose read the copy serves. A
-macro therefore sees a clock edge in every cycle in which it is written or
-read, and in no other cycle outside scan. The store checks this rule in
-simulation at every data-path clock edge and stops the run when a write or read
-enable is high while its gate's enable is low.
+``ren_in`` is high and also in every cycle whose read the copy serves. With
+FILL at 0 that is about half of the block reads, in which the macros see an
+``rclk`` edge with ``ren_in`` low. A macro therefore sees a clock edge in every
+cycle in which it is written or read. The store checks this rule in simulation
+at every data-path clock edge and stops the run when a write or read enable is
+high while its gate's enable is low. As built, each gate's enable is the access
+enable or contains it, so the check guards the rule against a later change of
+the enables.
 
 While a slice is disabled its data path is held in reset, where no bank is
 written or read, so both gates of every bank stay closed.
@@ -556,6 +559,10 @@ Clock gates are instances of the ``clock_gate`` wrapper around the kit's ICG
 * a write gate and a read gate for each bank's macro clocks (see Macro clocks
   in the Elastic store section).
 
+The tree step upsizes to ``ICGx5_ASAP7_75t_L`` the data-path gates, which drive
+trees of about 3,000 registers, and the macro clock gates, which drive the 50 fF
+of two macro clock pins. Placed timing still sees these as ICGx2.
+
 The register node, configuration, counters, ``tx_data``, ``tx_valid`` and
 ``tx_event`` registers run on the ungated clock. There is no latch outside the
 ICG.
@@ -626,13 +633,18 @@ other gate does:
 Mode                     ``wclk`` and ``rclk`` of a bank
 =======================  ==================================================
 Functional               a pulse in each cycle in which the bank is written
-                         (``wclk``) or read (``rclk``)
+                         (``wclk``) or the aligner reads it, the reads that the
+                         row copy serves included (``rclk``)
 Scan shift               a pulse in every cycle, since ``scan_en`` opens the
                          gates, and the macro takes whatever enables, rows
                          and data the chains leave on its pins
 Scan capture             as in functional mode, from the enables that the
                          shifted-in state gives
 =======================  ==================================================
+
+A stuck enable or test enable of a macro clock gate is not observable in scan,
+as the macros' own inputs are not, because the gate drives only macro pins.
+These faults are left to a functional or memory test.
 
 
 Floorplan
@@ -796,8 +808,9 @@ The tree builder makes only the leaf trees under the taps. The trees behind
 clock gates are built first, innermost gate first. The macro clock gates are
 placed in the channel between their bank's two macros, beside the clock pins,
 and each drives its two pins without a buffer. The two pins load a gate with
-about 50 fF, on which an ``ICGx2_ASAP7_75t_L`` takes 136 ps at SS and 63 ps at
-FF, so the macro clock gates are ``ICGx5_ASAP7_75t_L``. A balancing step then
+about 50 fF, on which an ``ICGx2_ASAP7_75t_L`` took 136 ps at SS and 63 ps at
+FF in sign-off (early clock paths, with the 5% derate), so the macro clock
+gates are ``ICGx5_ASAP7_75t_L``. A balancing step then
 measures every sink and sets a window of 36 ps on the placement estimate below
 the latest fixed register. It moves late clock gates, the macro clock gates
 among them, to earlier nets of their own gating domain, and puts chains of
@@ -846,16 +859,17 @@ The clock report fails any lead or capture lag outside these bounds.
 
 A macro clock gate samples its enable at its own clock input, which is earlier
 than the macro pins by the gate's delay into the two pins and its short wire,
-about 70 ps at SS, and its enable setup (about 50 ps at SS) equals the macro's.
-Its enable budget in the next section is therefore about 60 ps below that of
-``ren_in``. The read
-gate's enable does not lengthen the pointer loop, because it is the bank's read
-decision itself, taken before the row-copy bypass compares the read row with
-the write row. That compare and the final gating of ``ren_in`` follow the
-decision and took about 120 ps at SS on the routed layout of release 1.0
-(fixed-outline-and-pins run), where ``ren_in`` had 36.8 ps of slack. The read
-gate's enable is thus expected to keep about 90 ps, and nothing in the loop
-waits for the gate. The write gate's enable is the decoded write masks, which
+about 83 ps at SS, and its enable setup (about 54 ps at SS) is close to the
+macro's. Its enable budget in the next section is therefore about 80 ps below
+that of ``ren_in``. The read gate's enable does not lengthen the pointer loop,
+because it is the bank's read decision itself: the pointer registers do not
+depend on it, and it gains one gate input in the bank channel. The gating of
+``ren_in`` by the row-conflict compare, which runs beside the decision, took
+about 120 ps at SS after the decision on the routed layout of release 1.0
+(fixed-outline-and-pins run), where ``ren_in`` had 36.8 ps of slack. At
+placement the read gates' enables had 166.4 ps and ``ren_in`` 47.2 ps, and the
+routed layout keeps 58.9 ps at the read gates' enables (gated-macro-clocks
+run). The write gate's enable is the decoded write masks, which
 had 153.8 ps of slack at ``wen_in`` in that run.
 
 ``clk_reg`` has a small tree of its own in the south strip, held to the same
@@ -884,8 +898,8 @@ m          reserve for the change from placed to routed parasitics         30
 t_acc      macro access time (typical view, derated by 10%)                240
 t_msu      macro setup (typical view, derated by 10%)                      55
 t_adv      SRAM clock lead against the registers' mean (negative: behind)  -15 to +30
-t_gsu      ICG enable setup (``ICGx5_ASAP7_75t_L``, 20 to 40 ps slews)     50
-t_g        macro clock gate, clock to output into 50 fF, and its wire       70
+t_gsu      ICG enable setup (``ICGx5_ASAP7_75t_L``, 20 to 40 ps slews)     54
+t_g        macro clock gate, clock to output into 50 fF, and its wire       83
 =========  ==============================================================  =====
 
 .. list-table::
@@ -915,7 +929,7 @@ t_g        macro clock gate, clock to output into 50 fF, and its wire       70
      - 447 ps
    * - Register to macro clock gate enable
      - (T - U - t_gsu - t_g - 30 - s/2 - d) / 1.05 - t_cq
-     - 385 ps
+     - 369 ps
    * - Register port, each way
      - 4,000 - 2,200 - U - s - (t_cq + t_su)
      - 1.6 ns
@@ -1055,13 +1069,25 @@ Pin                                      Share of cycles
 =======================================  ===============
 
 The macro clock gates (see Macro clocks) leave a pulse on ``wclk`` only in the
-write cycles and on ``rclk`` only in the read cycles, plus the rare reads that
-the row copy serves. Each macro's clock-pin power then falls to (0.236 +
-0.136) x 2 x 1.345 pJ x 1.475 GHz = 1.5 mW, and with 0.15 mW for its other
-pins and leakage and the 3 mW of the estimate, a macro takes 4.6 mW. The 24
-macros take 111 mW, the rest of the block stays near its 51 mW, and the 24
-gates add about 0.1 mW, so the block is expected to draw about 162 mW on the
-workload, against a target of 200 mW.
+write cycles and on ``rclk`` only in the cycles with a read decision, the
+reads that the row copy serves included. Each macro's clock-pin power was
+expected to fall to (0.236 + 0.136) x 2 x 1.345 pJ x 1.475 GHz = 1.5 mW, and
+with 0.15 mW for its other pins and leakage and the 3 mW of the estimate, a
+macro to take 4.6 mW. The 24 macros would take 111 mW, the rest of the block
+would stay near its 51 mW, and the block would draw about 162 mW on the
+workload. The block's power target on the workload is 200 mW, which the
+sign-off configuration holds as a goal.
+
+The power check of the routed layout of the gated-macro-clocks run gives
+163.6 mW, of which the macros take 112.1 mW. The workload pulses ``wclk`` in
+0.235 to 0.236 of the cycles and ``rclk`` in 0.143 to 0.151, the row copy's
+reads included.
+
+These shares are averaged over the whole workload run, in which about half of
+the cycles carry traffic, and the macros' power now follows the traffic. Over
+the traffic cycles alone, a bank is written in about 0.46 and read in about
+0.29 of the cycles, and the same arithmetic gives about 199 mW. At the 100GbE
+line rate it gives about 167 mW. Both are estimates and were not measured.
 
 The static IR drop must stay within 3% on each rail, 18.9 mV of 0.63 V, at the
 workload's power.
@@ -1073,8 +1099,9 @@ rails together, so a stripe pitch near 20 um keeps the rail share near 2 mV.
 
 The macros draw most of the current through their M4 pins, so M5 straps stand
 at 2.7 um, half the M6 pitch, and every macro has two or three straps of each
-net over its pins. The routed layout drops 2.21% on VDD and 2.03% on VSS at
-317 mW (the fixed-outline-and-pins run).
+net over its pins. The routed layout drops 0.97% on VDD and 1.14% on VSS at
+163.6 mW (the gated-macro-clocks run), and dropped 2.21% and 2.03% at 317 mW
+before the macro clocks were gated.
 
 
 Cell mix
@@ -1083,14 +1110,14 @@ Cell mix
 SLVT cells may be at most 25% of the cells (about 20,600 of 82,417). They are
 kept for the pointer loop and the few other paths that placed timing shows
 short. Placement of the three-channel netlist used 4.1% SLVT cells, and the
-routed layout uses 2.64%.
+routed layout uses 4.18%.
 
 Hold buffers must stay under 7% of the cell area (about 965 um2 of the
 13,781 um2 of cells with scan). The estimate is 3.6%: one
 ``HB1xp67_ASAP7_75t_L`` (0.058 um2) on each of the 3,504 macro data, mask,
 address and enable inputs (203 um2, 1.5%) and on a quarter of the 19,547 scan
-hops (283 um2, 2.1%). The routed layout has 5.14% (10,289 buffers of
-787.0 um2).
+hops (283 um2, 2.1%). The routed layout has 4.58% (9,630 buffers of
+695.0 um2).
 
 
 Measured figures
@@ -1098,5 +1125,6 @@ Measured figures
 
 The outline, the bands, the macro row's position and the pin coordinates are
 fixed at RTL freeze. The power, the IR drop and the cell shares above are
-those of the routed layout of the fixed-outline-and-pins run. Every figure that rests on the kit's
-typical-only macro view (macro timing, macro power) remains an estimate.
+those of the routed layout of the gated-macro-clocks run, unless a figure
+names release 1.0. Every figure that rests on the kit's typical-only macro
+view (macro timing, macro power) remains an estimate.
