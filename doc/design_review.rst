@@ -374,9 +374,11 @@ and the layout of the gated-macro-clocks run now show.
        arithmetic gives about 199 mW, and at the 100GbE line rate about
        167 mW. Ungated, the macros' power did not depend on the traffic.
      - The Power section gives the figure of the whole workload run, which
-       is what sign-off measures (163.6 mW), and both estimates beside it.
-       The power of the traffic alone is not measured.
-     - Sign-off ``power``
+       is what sign-off judges (163.6 mW), and the power of the workload's
+       steady traffic alone, which a probe of the same layout measures at
+       211.4 mW, above the 200 mW target. The line-rate figure remains an
+       estimate.
+     - Sign-off ``power``, the steady-power probe
    * - DR-29
      - low
      - With FILL at 0, its reset value and the workload's setting, about

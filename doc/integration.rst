@@ -256,9 +256,10 @@ The block draws 163.6 mW at SS on the sustained workload, of which the 24
 macros take 112.1 mW (an estimate from their view's clock-pin energy and 3 mW
 each), about 260 mA at 0.63 V. The macros' clock pins are gated, so the
 block's power follows the traffic: the workload run carries traffic in about
-half of its cycles, and over traffic alone the block is estimated at about
-199 mW. Its own static IR drop from its power pins is 0.97% on VDD and 1.14%
-on VSS at the workload's power, against 3% each. That drop counts against the
+half of its cycles, and over its steady traffic alone the block draws
+211.4 mW. Its own static IR drop from its power pins is 0.97% on VDD and 1.14%
+on VSS at the workload's power of 163.6 mW, against 3% each, and scales with
+the power. That drop counts against the
 chip's budget, because the drops of the levels add. The chip's grid must
 therefore deliver the supply at the block's pins within the chip's budget less
 the block's share, which you should take as 1.5% of VDD on each rail for this

@@ -1085,9 +1085,15 @@ reads included.
 
 These shares are averaged over the whole workload run, in which about half of
 the cycles carry traffic, and the macros' power now follows the traffic. Over
-the traffic cycles alone, a bank is written in about 0.46 and read in about
-0.29 of the cycles, and the same arithmetic gives about 199 mW. At the 100GbE
-line rate it gives about 167 mW. Both are estimates and were not measured.
+the workload's steady traffic alone (channel 0's first to last valid output,
+959 to 3,512 ns), a bank is written in 0.462 to 0.464 of the cycles and its
+``rclk`` pulses in 0.284 to 0.302, and the power check measures 211.4 mW, of
+which the macros take 147.9 mW (the steady-power probe of the
+gated-macro-clocks run). That is above the 200 mW target. The write clock
+limits it, because each payload word fills parts of two store words, so every
+bank is written in almost half of the cycles. At the 100GbE line rate, where
+``rx_valid`` is high in 55% of the cycles, the same arithmetic gives about
+167 mW, an estimate.
 
 The static IR drop must stay within 3% on each rail, 18.9 mV of 0.63 V, at the
 workload's power.

@@ -24,6 +24,7 @@ clock-tree-balance          sign-off     +19.1     0         +5.8      48       
 fixed-outline-and-pins      sign-off     +17.4     0         +7.9      68        0      22,065
 release-1.0                 release      +17.4     0         +7.9      68        0      22,065
 gated-macro-clocks          sign-off     +18.9     0         +7.9      81        0      21,928
+release-1.1                 release      +18.9     0         +7.9      81        0      21,928
 ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 The picture ``placed.png`` is made from the placed layout by ``make picture``,

@@ -150,6 +150,18 @@ The macros' clock pins now draw 1.345 pJ x 2 x (0.236 + 0.150) x 1.475 GHz =
 check sees the gating through the workload's activity on the final netlist,
 which includes the macros' clock pins.
 
+The shares above average the whole workload run, about half of which carries
+traffic. A probe of the same layout (``signoff/steady_power.toml``, the power
+check alone, counting from channel 0's first valid output at 959 ns to its
+last at 3,512 ns) measures the steady traffic: a bank is written in 0.462 to
+0.464 of the cycles and its ``rclk`` pulses in 0.284 to 0.302, and the block
+draws 211.4 mW, above the 200 mW target, of which the macros take 147.9 mW,
+the flip-flops 28.5 mW, the tree 15.7 mW and the other logic 16.9 mW. The
+write clock limits it: each payload word fills parts of two store words, so
+every bank is written in almost half of the traffic's cycles. A gate for each
+macro, opened only when its half of the word has bytes to write, would save
+part of that. It was not tried.
+
 Worst paths
 -----------
 
@@ -190,6 +202,7 @@ Hold buffers                   5.14%                 4.58%
 SLVT                           2.64%                 4.18%
 Utilization, routed            57.8%                 57.5%
 Power on the workload          316.8 mW              163.6 mW
+Power, steady traffic alone    not measured          211.4 mW
 IR drop VDD / VSS              2.21% / 2.03%         0.97% / 1.14%
 Die area                       40,420.2 um2          40,420.2 um2
 =============================  ====================  ====================
@@ -202,4 +215,4 @@ tree and after global routing swapped more cells to SLVT to close it.
 Not run here: the release faults, which the sign-off command plants only at a
 release, and the record check, which this run wrote rather than compared. The
 power goal was added to the configuration after this run, and the release run
-judged it. The power of the traffic alone was estimated, not measured.
+judged it. The steady-traffic power comes from the probe, not from this run.
