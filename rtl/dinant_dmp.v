@@ -1,7 +1,11 @@
 // Dinant-DMP top level
 
 module dinant_dmp #(
+`ifdef DINANT_DMP_CHANNELS
+  parameter NUM_CHANNELS = `DINANT_DMP_CHANNELS
+`else
   parameter NUM_CHANNELS = 3
+`endif
 ) (
   input  wire         clk_core,
   input  wire         clk_reg,
