@@ -359,7 +359,9 @@ def case_store():
     name = "store"
     limit = 6000
     channels = []
-    for channel, offset in enumerate((160, 180, 200, 6)):
+    # Lock in channel order about 84 lines apart, by line 1,900. The testbench lowers FILL on each channel in
+    # turn after its lock and must finish before the store restarts at line 2,700.
+    for channel, offset in enumerate((120, 140, 160, 180)):
         channels.append(build(
             name, channel, offset, limit,
             lambda traffic: traffic.frames(40),
