@@ -5,11 +5,11 @@ LAYOUT_TOOL := /usr/local/bin/laypnr
 
 # Synthesis
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_COMMAND = PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(SYNTH_VT)" $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(RTL_FILES)
+SYNTH_COMMAND = PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(SYNTH_VT)" RTL_DEFINES="$(RTL_DEFINES)" $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(SYNTH_DIR) $(RTL_FILES)
 
 # Layout stages through the open flow's make, run by the layout tool
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(ORFS_DIR) OPENROAD_EXE=$(LAYOUT_TOOL) \
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(LAYOUT_CONFIG) \
+	LAYOUT_CONFIG=$(LAYOUT_CONFIG) 	WORK_HOME=$(CURDIR)/$(ORFS_DIR) OPENROAD_EXE=$(LAYOUT_TOOL) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 # From the clock tree on, with the tree and routing settings
 # The trunk's layers and the repair on extracted wires use the layout tool's own commands, so their hooks stay here.
@@ -17,7 +17,7 @@ LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFI
 ROUTE_HOOKS := tools/trunk_layers.tcl tools/route_repair.tcl
 TREE_BUILDER_ARGS := -max_skew 25
 ROUTE_LAYOUT_MAKE = TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/route_repair.tcl \
-	TREE_BUILDER_ARGS="$(TREE_BUILDER_ARGS)" $(subst flow/config.mk,flow/route.mk,$(LAYOUT_MAKE))
+	TREE_BUILDER_ARGS="$(TREE_BUILDER_ARGS)" $(subst $(CURDIR)/$(LAYOUT_CONFIG),$(CURDIR)/flow/route.mk,$(LAYOUT_MAKE))
 
 # Placed timing, DEF and figures from the layout database
 PLACE_REPORT_COMMAND = $(LAYOUT_TOOL) -threads $(THREADS) -exit flow/report_place.tcl
@@ -36,7 +36,7 @@ EQUIV_TOOL := /usr/local/bin/eqcheck
 EQUIV_LIBS = $(foreach flavour,LVT SLVT RVT,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_2*.lib*))) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 EQUIV_REFERENCE_COMMAND = $(SYNTH_TOOL) ref --top dinant_dmp $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
-	--threads $(THREADS) --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES)
+	$(foreach define,$(RTL_DEFINES),-D $(define)) --threads $(THREADS) --findings $(EQUIV_DIR)/inputs/findings.txt -o $(EQUIV_DIR)/inputs/reference.v $(RTL_FILES)
 EQUIV_NETLIST_COMMAND = sed -e '/^    scan_out,$$/d' -e 's/^ output \[31:0\] scan_out;$$/ wire [31:0] scan_out;/'
 comma := ,
 EQUIV_LIB_LIST = $(subst $() ,$(comma) ,$(strip $(EQUIV_LIBS)))

@@ -7,6 +7,7 @@ CHECKS_SCAN_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
 CHECKS_SYNTH_NETLIST ?= build/flow/synth/dinant_dmp.v
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_SEED ?= 1
+CHECKS_CHANNELS ?= 3
 CHECKS_THREADS ?= 4
 
 # Keep the including Makefile's default goal
@@ -72,6 +73,7 @@ x-check: $(CHECKS_MODELS)
 	@start=$$(date +%s); status=0; \
 	poppy sim --timescale 1ns/1ps --seed $(CHECKS_SEED) --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
 		-nospecify $(CHECKS_SIM_MODELS) $(CHECKS_SYNTH_NETLIST) tests/xcheck/x_check_tb.sv --top x_check_tb \
+		-G NUM_CHANNELS=$(CHECKS_CHANNELS) \
 		> $(XCHECK_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -E '^x_check_tb: (both|resets|idle|read|ran)' $(XCHECK_DIR)/sim.log || true; \
 	echo "x check: simulation exit $$status after $$(( $$(date +%s) - start )) s"; \

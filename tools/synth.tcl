@@ -31,7 +31,11 @@ set_reset_inputs {rst_core_n rst_reg_n}
 set_keep_hierarchy -all -across
 
 # Read the design and the functional constraints
-read_rtl -top dinant_dmp $rtl_files
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top dinant_dmp {*}$defines $rtl_files
 set_thread_count 8
 read_sdc -read_dir constraints -read_dir /opt/signoff constraints/func.sdc
 
