@@ -5,10 +5,41 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS := 8
+
+# Configuration
+# The three-channel block builds under build/. VARIANT=x4 builds the four-channel derivative, the same RTL with
+# NUM_CHANNELS = 4, under build/x4 with its own outline, sign-off configuration and committed views.
+VARIANT ?=
+ifeq ($(VARIANT),x4)
+BUILD_ROOT := build/x4
+SIGNOFF_NAME := dinant_dmp_x4
+LAYOUT_CONFIG := flow/config_x4.mk
+RTL_DEFINES := DINANT_DMP_CHANNELS=4
+CHANNELS_BUILT := 4
+SRAM_COUNT := 32
+VIEWS_COMMITTED ?= views/x4
+PICTURE_PREFIX := runs/x4_
+# The four-channel sign-off runs on 8 cores, so that its peak memory stays within the machine's 48 GB.
+SIGNOFF_JOBS := -j 8
+else ifeq ($(VARIANT),)
+BUILD_ROOT := build
+SIGNOFF_NAME := dinant_dmp
+LAYOUT_CONFIG := flow/config.mk
+RTL_DEFINES :=
+CHANNELS_BUILT := 3
+SRAM_COUNT := 24
+VIEWS_COMMITTED ?= views
+PICTURE_PREFIX := runs/
+SIGNOFF_JOBS :=
+else
+$(error VARIANT is empty for the three-channel block or x4 for the four-channel one, not '$(VARIANT)')
+endif
+LAYOUT_SETTINGS := $(sort flow/config.mk $(LAYOUT_CONFIG))
+
 # Installed flow, unless the environment names another
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-BUILD := build/flow
+BUILD := $(BUILD_ROOT)/flow
 SYNTH_DIR := $(BUILD)/synth
 ORFS_DIR := $(BUILD)/orfs
 RESULTS := $(ORFS_DIR)/results/asap7/dinant_dmp/base
@@ -24,7 +55,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* D
 
 include tools/flow.mk
 
-.PHONY: all flow synth floorplan place report check equiv equiv-final check-routed early-signoff ci-flow ci signoff picture cts route final check-final clean FORCE
+.PHONY: all flow synth floorplan place report check equiv equiv-final check-routed early-signoff ci-flow ci signoff picture cts route final check-final clean help FORCE
 all: flow
 flow: check
 
@@ -38,18 +69,18 @@ define content_stamp
 endef
 
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) constraints/func.sdc constraints/interfaces.sdc
-FLOORPLAN_INPUTS := $(SYNTH_DIR)/dinant_dmp.v flow/config.mk tools/flow.mk constraints/func.sdc constraints/interfaces.sdc \
+FLOORPLAN_INPUTS := $(SYNTH_DIR)/dinant_dmp.v $(LAYOUT_SETTINGS) tools/flow.mk constraints/func.sdc constraints/interfaces.sdc \
 	flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
-PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/scan_stitch.tcl
+PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(LAYOUT_SETTINGS) flow/scan_stitch.tcl
 REPORT_INPUTS := $(RESULTS)/3_place.odb flow/report_place.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
-CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/config.mk flow/route.mk flow/clock_trunk.tcl flow/cts_post.tcl flow/clock_balance.tcl \
+CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(LAYOUT_SETTINGS) flow/route.mk flow/clock_trunk.tcl flow/cts_post.tcl flow/clock_balance.tcl \
 	constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk flow/route_layers.tcl flow/global_route_pre.tcl $(ROUTE_HOOKS) \
 	constraints/func.sdc constraints/interfaces.sdc
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/route.mk flow/final_rc.tcl flow/final_outputs.tcl flow/picture.tcl \
 	flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 
-$(BUILD)/stamps/synth: stamp_settings = $(SYNTH_VT)
+$(BUILD)/stamps/synth: stamp_settings = $(SYNTH_VT) $(RTL_DEFINES)
 $(BUILD)/stamps/floorplan: stamp_settings = $(FLOW_DONT_USE) $(THREADS)
 $(BUILD)/stamps/place: stamp_settings = $(FLOW_DONT_USE) $(THREADS)
 $(BUILD)/stamps/synth: $(SYNTH_INPUTS) FORCE
@@ -133,7 +164,7 @@ $(RESULTS)/5_route.odb: $(BUILD)/stamps/route
 	$(call stage_report,route,5_route)
 
 # Final report, GDS, DEF, netlist and picture, restarting from the saved routing
-ROUTE_DIR := build/route
+ROUTE_DIR := $(BUILD_ROOT)/route
 FINAL_DIR := $(ROUTE_DIR)/final
 final: $(FINAL_DIR)/dinant_dmp.def
 $(FINAL_DIR)/dinant_dmp.def: $(BUILD)/stamps/final
@@ -161,7 +192,7 @@ $(PLACED_DIR)/dinant_dmp.def: $(BUILD)/stamps/report
 
 # Floorplan and scan targets
 check: $(PLACED_DIR)/dinant_dmp.def
-	python3 scripts/check_floorplan.py --def $(PLACED_DIR)/dinant_dmp.def --config flow/config.mk
+	python3 scripts/check_floorplan.py --def $(PLACED_DIR)/dinant_dmp.def --config $(LAYOUT_SETTINGS)
 
 # Equivalence of a netlist with scan against the RTL
 # The placed netlist is proved after placement and the final one, with its tree and repair buffers, after routing.
@@ -194,7 +225,7 @@ equiv-final: $(FINAL_DIR)/dinant_dmp.def
 # Early sign-off of the placed layout's constraints and taps
 EARLY_DIR := $(BUILD)/signoff_early
 early-signoff: $(PLACED_DIR)/dinant_dmp.def
-	signoff run signoff/dinant_dmp.toml --early $(PLACED_DIR)/dinant_dmp.def --out $(EARLY_DIR) > $(EARLY_DIR).log 2>&1 \
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(PLACED_DIR)/dinant_dmp.def --out $(EARLY_DIR) > $(EARLY_DIR).log 2>&1 \
 		|| (cat $(EARLY_DIR).log; false)
 	@cat $(EARLY_DIR).log
 	@if grep -q "^FAIL" $(EARLY_DIR).log || ! tail -1 $(EARLY_DIR).log | grep -q "^SIGNOFF PARTIAL"; then \
@@ -202,7 +233,7 @@ early-signoff: $(PLACED_DIR)/dinant_dmp.def
 
 # Floorplan, utilization and scan targets of the routed layout
 check-routed: $(FINAL_DIR)/dinant_dmp.def
-	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/dinant_dmp.def --config flow/config.mk --final
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/dinant_dmp.def --config $(LAYOUT_SETTINGS) --final
 
 # Final timing and router violations against the pending list
 check-final: $(FINAL_DIR)/dinant_dmp.def
@@ -225,18 +256,28 @@ ci-flow:
 
 # Small layout picture for the README
 picture: $(PLACED_DIR)/dinant_dmp.def
-	convert $(PLACED_DIR)/dinant_dmp.png -resize 320x -colors 32 PNG8:runs/placed.png
-	convert build/route/final/dinant_dmp.png -resize 320x -colors 32 PNG8:runs/routed.png
+	convert $(PLACED_DIR)/dinant_dmp.png -resize 320x -colors 32 PNG8:$(PICTURE_PREFIX)placed.png
+	convert $(FINAL_DIR)/dinant_dmp.png -resize 320x -colors 32 PNG8:$(PICTURE_PREFIX)routed.png
 
 # Scan shift and reset checks on the flow's netlists
 CHECKS_RESULTS := $(RESULTS)
 CHECKS_SYNTH_NETLIST := $(SYNTH_DIR)/dinant_dmp.v
+CHECKS_DIR ?= $(BUILD_ROOT)/checks
+CHECKS_CHANNELS := $(CHANNELS_BUILT)
 include tools/own_checks.mk
 
 # Whole sign-off of a clean build, then the project's own checks
 # The checks after the sign-off command run whatever its verdict, and the target fails if any of them fails.
-SIGNOFF_FULL_DIR := build/signoff/full
+SIGNOFF_FULL_DIR := $(BUILD_ROOT)/signoff/full
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
 LAYOUT_CHECKS_PARASITICS := $(SIGNOFF_FULL_DIR)/parasitics
+LAYOUT_CHECKS_DIR ?= $(BUILD_ROOT)/checks_layout
+LAYOUT_CHECKS_NETLIST ?= $(FINAL_DIR)/dinant_dmp.v
+LAYOUT_CHECKS_DEF ?= $(FINAL_DIR)/dinant_dmp.def
+LAYOUT_CHECKS_MACROS ?= $(SRAM_COUNT)
+MODEL_CHECK_VIEWS ?= $(BUILD_ROOT)/views
+VIEWS_DIR ?= $(BUILD_ROOT)/views
 include checks.mk
 
 # Hand-off views of the routed block
@@ -244,9 +285,9 @@ include tools/views.mk
 include views.mk
 
 signoff:
-	mkdir -p build/signoff
+	mkdir -p $(BUILD_ROOT)/signoff
 	$(MAKE) --no-print-directory ci-flow
-	status=0; signoff run signoff/dinant_dmp.toml --out $(SIGNOFF_FULL_DIR) > $(SIGNOFF_FULL_DIR).log 2>&1 || status=$$?; \
+	status=0; signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_FULL_DIR) > $(SIGNOFF_FULL_DIR).log 2>&1 || status=$$?; \
 		grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" $(SIGNOFF_FULL_DIR).log; \
 		for check in scan-shift x-check layout-checks; do \
 			$(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
@@ -254,11 +295,34 @@ signoff:
 		$(MAKE) --no-print-directory check-routed || status=1; \
 		exit $$status
 
+# Four-channel shortcuts
+X4_TARGETS := flow synth place cts route final check-routed equiv-final views views-update signoff layout-checks \
+	model-check scan-shift x-check picture ci-flow
+$(addprefix x4-,$(X4_TARGETS)):
+	$(MAKE) --no-print-directory VARIANT=x4 $(@:x4-%=%)
+
+# Targets of both configurations
+help:
+	@echo "Three-channel block (build/):"
+	@echo "  make flow | route | final     synthesis, floorplan and placement, tree and routing, GDS and reports"
+	@echo "  make signoff                  clean build, whole sign-off of signoff/dinant_dmp.toml and the own checks"
+	@echo "  make views | views-update     hand-off views, and their copy into views/"
+	@echo "  make layout-checks            clock window, cell shares, clock report and timing model check"
+	@echo "  make model-check | scan-shift | x-check"
+	@echo "Four-channel derivative (build/x4/), the same targets with VARIANT=x4 or the x4- prefix:"
+	@echo "  make x4-flow | x4-route | x4-final"
+	@echo "  make x4-signoff               clean build, whole sign-off of signoff/dinant_dmp_x4.toml and the own checks"
+	@echo "  make x4-views | x4-views-update"
+	@echo "  make x4-layout-checks | x4-model-check | x4-scan-shift | x4-x-check"
+	@echo "CI: make ci (both configurations)"
+
 # Everything CI runs, in order
-# The sign-off command judges the RTL, the bench and its mutants; the rest are the project's own steps.
+# The sign-off command judges the RTL, the bench and its mutants; the rest are the project's own steps. The
+# four-channel derivative gets its bench on the RTL and its flow through routing with the early sign-off.
 SIGNOFF_CI_DIR := build/signoff/ci
+SIGNOFF_CI_X4_DIR := build/x4/signoff/ci
 ci:
-	mkdir -p build/signoff
+	mkdir -p build/signoff build/x4/signoff
 	@echo "ci: model self-test"
 	python3 model/selftest.py
 	@echo "ci: regenerating the test cases"
@@ -279,6 +343,14 @@ ci:
 	$(MAKE) --no-print-directory scan-shift x-check
 	@echo "ci: timing models against the routed netlist"
 	$(MAKE) --no-print-directory model-check
+	@echo "ci: four-channel sign-off of the RTL and the bench"
+	signoff run signoff/dinant_dmp_x4.toml --only lock,design,bench --out $(SIGNOFF_CI_X4_DIR) > $(SIGNOFF_CI_X4_DIR).log 2>&1 \
+		|| (cat $(SIGNOFF_CI_X4_DIR).log; false)
+	@cat $(SIGNOFF_CI_X4_DIR).log
+	@echo "ci: four-channel flow"
+	$(MAKE) --no-print-directory VARIANT=x4 ci-flow
+	@echo "ci: four-channel scan shift and reset checks"
+	$(MAKE) --no-print-directory VARIANT=x4 scan-shift x-check
 	@echo "ci: passed"
 
 clean:

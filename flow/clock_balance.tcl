@@ -336,10 +336,12 @@ foreach net $clock_order {
 }
 
 # Set the window below the latest fixed register
-# The window is 36 ps wide on the placed estimate. Extraction moved single branches by up to 12 ps against the
-# mean, which keeps the routed window inside the specification's 60 ps with room for sign-off's parasitics.
+# The window is 36 ps wide on the placed estimate, unless BALANCE_WINDOW_PS sets it. Extraction moved single
+# branches of the three-channel tree by up to 12 ps against the mean, which keeps the routed window inside the
+# specification's 60 ps with room for sign-off's parasitics.
+set window_width [expr {[info exists ::env(BALANCE_WINDOW_PS)] ? $::env(BALANCE_WINDOW_PS) : 36.0}]
 set window_end [lindex [arrival_range $fixed_pins] 1]
-set window_start [expr {$window_end - 36.0}]
+set window_start [expr {$window_end - $window_width}]
 puts [format "balance: window %.1f to %.1f ps, %d gates may move" $window_start $window_end \
     [llength $movable_cells]]
 set all_pins [sinks_below [[ord::get_db_block] findNet clk_core]]
@@ -375,7 +377,7 @@ foreach pin $all_pins {
     }
 }
 set window_end [lindex [arrival_range $register_pins] 1]
-set window_start [expr {$window_end - 36.0}]
+set window_start [expr {$window_end - $window_width}]
 puts [format "balance: clk_core sinks %.1f to %.1f ps after the moves, window %.1f to %.1f ps" $clock_low(clk_core) \
     $clock_high(clk_core) $window_start $window_end]
 

@@ -106,8 +106,43 @@ foreach band $bands {
     lappend taps [list $centre_x [expr {($bottom + $foot) / 2.0}]]
 }
 lappend taps [list $centre_x [expr {([$core yMin] / double($dbu) + $south_top) / 2.0}]]
-if {[llength $taps] != 4} {
-    error "trunk: the split assumes four taps, found [llength $taps]"
+if {[llength $taps] != [llength $bands] + 1} {
+    error "trunk: expected a tap for each of [llength $bands] bands and the strip, found [llength $taps]"
+}
+
+# Find each sink's tap, the strip's for a sink below every band
+set root_net [$block findNet clk_core]
+set band_count [llength $bands]
+set sinks {}
+set loads [lrepeat [llength $taps] 0]
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    set y [expr {[lindex [$inst getOrigin] 1] / double($dbu)}]
+    set index $band_count
+    for {set band 0} {$band < $band_count} {incr band} {
+        if {$y >= [lindex $bands $band 0]} {
+            set index $band
+            break
+        }
+    }
+    lappend sinks [list $inst [$iterm getMTerm] $index]
+    lset loads $index [expr {[lindex $loads $index] + 1}]
+}
+
+# Serve a sparse strip from the last band's tap
+# A strip tap costs the split a leg as long as the route to the farthest band. With four slices the strip is 42 rows
+# and placement leaves it few or no core registers, so under 100 sinks it gets no tap of its own, and its sinks,
+# within 20 um of band 3, hang on that band's tree.
+if {[lindex $loads end] < 100} {
+    lset loads end-1 [expr {[lindex $loads end-1] + [lindex $loads end]}]
+    lset loads end 0
+    set sinks [lmap sink $sinks {lreplace $sink 2 2 [expr {min([lindex $sink 2], $band_count - 1)}]}]
+}
+set used {}
+for {set index 0} {$index < [llength $taps]} {incr index} {
+    if {[lindex $loads $index] > 0} {
+        lappend used $index
+    }
 }
 
 # Split point
@@ -117,7 +152,7 @@ if {[llength $taps] != 4} {
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set pin_point [list [expr {[$pin_box xMax] / double($dbu) + 1.0}] [expr {[$pin_box yMin] / double($dbu) - 1.0}]]
 set across [expr {abs($centre_x - [lindex $pin_point 0])}]
-set farthest [expr {$across + [lindex $pin_point 1] - [lindex $taps end 1]}]
+set farthest [expr {$across + [lindex $pin_point 1] - [lindex $taps [lindex $used end] 1]}]
 set split [clear_of_macros $centre_x [expr {[lindex $pin_point 1] - max($farthest / 2.0 - $across, 0.0)}]]
 puts [format "trunk: split at %.1f %.1f" {*}$split]
 
@@ -140,13 +175,13 @@ proc trunk_buffer {x y input} {
     return $net
 }
 
-# Run a leg along the x axis first, with a repeater every 160 um of wire at most
-# A BUFx16f stage costs more at SS than 160 um of the trunk's wide M7 after it, so the repeaters stand far apart.
+# Run a leg along the x axis first, with a repeater every 200 um of wire at most
+# A BUFx16f stage costs more at SS than 200 um of the trunk's wide M7 after it, so the repeaters stand far apart.
 proc trunk_leg {net from to} {
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set stages [expr {int(ceil($length / 160.0)) - 1}]
+    set stages [expr {int(ceil($length / 200.0)) - 1}]
     for {set stage 1} {$stage <= $stages} {incr stage} {
         set along [expr {$length * $stage / ($stages + 1.0)}]
         if {$along <= abs($x1 - $x0)} {
@@ -160,37 +195,24 @@ proc trunk_leg {net from to} {
 }
 
 # Build the trunk from the pin
-set root_net [$block findNet clk_core]
-set sinks [lmap iterm [$root_net getITerms] {list [$iterm getInst] [$iterm getMTerm]}]
 foreach iterm [$root_net getITerms] {
     $iterm disconnect
 }
 set net [trunk_buffer {*}$pin_point $root_net]
 set split_net [trunk_buffer {*}$split [trunk_leg $net $pin_point $split]]
 set tap_nets {}
-foreach index {0 1 2 3} {
+foreach index $used {
     set tap [lindex $taps $index]
     dict set tap_nets $index [trunk_buffer {*}$tap [trunk_leg $split_net $split $tap]]
 }
 puts "trunk: $trunk_count buffers"
 
 # Hang each sink on the tap of its band, the south strip's on the last
-set tap_nets [lmap index [lsort -integer [dict keys $tap_nets]] {dict get $tap_nets $index}]
-set band_count [llength $bands]
-set loads [lrepeat 4 0]
 foreach sink $sinks {
-    lassign $sink inst mterm
-    set y [expr {[lindex [$inst getOrigin] 1] / double($dbu)}]
-    set index $band_count
-    for {set band 0} {$band < $band_count} {incr band} {
-        if {$y >= [lindex $bands $band 0]} {
-            set index $band
-            break
-        }
-    }
-    [$inst findITerm [$mterm getName]] connect [lindex $tap_nets $index]
-    lset loads $index [expr {[lindex $loads $index] + 1}]
+    lassign $sink inst mterm index
+    [$inst findITerm [$mterm getName]] connect [dict get $tap_nets $index]
 }
+set tap_nets [lmap index $used {dict get $tap_nets $index}]
 puts "trunk: sinks on the taps $loads"
 
 # Give the trunk wide wires and double spacing

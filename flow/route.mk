@@ -1,6 +1,7 @@
 # Layout settings from the clock tree on
 
-include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+# The settings of the floorplan and placement, the four-channel ones where LAYOUT_CONFIG names them
+include $(dir $(lastword $(MAKEFILE_LIST)))$(notdir $(or $(LAYOUT_CONFIG),config.mk))
 
 # Clock tree
 # The trunk hook builds the core clock's trunk and hands the tree builder the tap and gated nets. Repair waits for

@@ -92,10 +92,18 @@ proc slabs {flops slabs} {
 }
 
 # Cut the core order into balanced chains
+# Each chain takes the rounded-up share and the last one the rest. Where that leaves the last chain short by more
+# than the 2% that the floorplan check allows, the shortfall is spread, one flip-flop fewer on each of the last
+# chains.
 set core_order [slabs $core_flops [expr {$chains - 1}]]
 set per_chain [expr {int(ceil(double([llength $core_order]) / ($chains - 1)))}]
+set shortfall [expr {($chains - 1) * $per_chain - [llength $core_order]}]
+set spread [expr {$shortfall > 1 + $per_chain / 50 ? $shortfall : 0}]
+set first 0
 for {set chain 0} {$chain < $chains - 1} {incr chain} {
-    set members($chain) [lrange $core_order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set length [expr {$chain >= $chains - 1 - $spread ? $per_chain - 1 : $per_chain}]
+    set members($chain) [lrange $core_order $first [expr {$first + $length - 1}]]
+    incr first $length
 }
 set members($register_chain) [slabs $register_flops 1]
 

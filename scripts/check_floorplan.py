@@ -121,14 +121,15 @@ def read_def(path):
                 supply_layers=supply_layers, regions=regions, blockages=blockages)
 
 
-def read_config(path):
-    """Return the plain assignments of a make include."""
+def read_config(paths):
+    """Return the plain assignments of make includes, a later file overriding an earlier one."""
     settings = {}
-    with open(path) as config:
-        for line in config:
-            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2)
+    for path in paths:
+        with open(path) as config:
+            for line in config:
+                match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -460,8 +461,8 @@ def trace_chains(design, directions):
         pending = [net]
         while pending:
             for term in loads[pending.pop()]:
-                # Repair builds some of its buffers from inverter pairs.
-                if re.match(r"(BUF|HB|INV)", components.get(term[0], ("",))[0]) and (term[0], "Y") in net_of:
+                # Repair builds some of its buffers from inverter pairs, clock inverters among them.
+                if re.match(r"(BUF|HB|INV|CKINV)", components.get(term[0], ("",))[0]) and (term[0], "Y") in net_of:
                     pending.append(net_of[(term[0], "Y")])
                 else:
                     found.append(term)
@@ -533,7 +534,7 @@ def check_layers(design, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", required=True, nargs="+")
     parser.add_argument("--final", action="store_true", help="hold the routed layout to the target utilization")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     arguments = parser.parse_args()

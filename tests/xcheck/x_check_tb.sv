@@ -1,11 +1,12 @@
 // Netlist X check testbench
 `timescale 1ns/1ps
 
-module x_check_tb;
+module x_check_tb #(
+  parameter int NUM_CHANNELS = 3
+);
 
   localparam real CORE_PERIOD_NS = 0.678;
   localparam real REG_PERIOD_NS = 4.0;
-  localparam int  NUM_CHANNELS = 3;
 
   // Reset bounds in edges of each pin's own clock
   localparam int CORE_RESET_EDGES = 10;
