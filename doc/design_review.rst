@@ -437,3 +437,103 @@ and the layout of the gated-macro-clocks run now show.
        scan, as the macros' own inputs already were, and leaves them to a
        functional or memory test in production.
      - None
+
+
+Four-channel derivative
+=======================
+
+The plan of the four-channel derivative (the outline, bands, macro row, pins,
+clock trunk and its insertion estimate, grid, scan and the sign-off run's
+memory) was reviewed against the requirements and the rest of the
+specification before the layout that is signed off, by a review that had no
+part in the plan. It worked the plan's sums again and read the first trial
+layout of the plan. Its findings follow, with what the plan and the layout now
+do. The layout is that of the four-channel sign-off run (x4-signoff).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-35
+     - medium
+     - The outline from the formula (178.200 x 287.820 um core) left the
+       trial layout at 57.1% routed, because the scan netlist grew by 11.3%,
+       not the 13.7% that the formula allows. The routed floorplan check
+       allows 57.0 to 59.0%, so a small repair saving would fail it.
+     - The outline is sized from the trial layout's 29,289.3 um2 at 58%:
+       a core of 176.850 x 285.660 um and a die of 181.170 x 289.980 um.
+     - Routed floorplan check, sign-off ``goals`` (die area)
+   * - DR-36
+     - medium
+     - The trunk's shape depended on whether placement left a register in
+       the south strip. One sink below y = 13.50 um would build a strip tap,
+       move the split south of band 1's macros, lengthen the legs from 383
+       to 484 um and put the insertion near 371 ps, 9 ps from the limit.
+     - A strip with fewer than 100 ``clk_core`` sinks gets no tap, and its
+       sinks hang on the last band's tap. The three-channel strip, with 738
+       sinks, keeps its tap, and that trunk is unchanged.
+     - Clock check (insertion)
+   * - DR-37
+     - medium
+     - In the trial route the floorplan check stopped chain 12 after 517
+       flip-flops: repair had put a clock inverter cell
+       (``CKINVDCx14_ASAP7_75t_SL``) and an inverter on the scan hop, and the
+       check follows buffers and inverters but not that cell family. The
+       chain itself shifts, since the inversions are even.
+     - The check follows clock inverter cells too. The scan shift check
+       simulates the netlist and needs no change.
+     - Routed floorplan check, scan shift check on the routed netlist
+   * - DR-38
+     - medium
+     - The statement of work plans four slices, two acceptable after trial
+       synthesis, and the project keeps three as its main configuration.
+     - Not changed. The architecture sets ``NUM_CHANNELS`` within 2 to 4 by
+       the synthesized count, which gave three, and release 1.1 stays as it
+       is. The four-channel derivative serves the four-tributary case.
+     - None
+   * - DR-39
+     - low
+     - The Clock tree section still gave a 160 um repeater rule, a strip tap
+       in every case, a 110 ps trunk and leaf trees of at most 210 ps, while
+       1.1 had 221.6 ps of leaf tree and the four-channel trunk about 130 ps.
+     - The section gives the 200 um rule, the strip rule, and the trunk and
+       leaf figures of both configurations.
+     - None
+   * - DR-40
+     - low
+     - The plan held the die area to 1 um2 but no goal did, and the 230 mW
+       power goal was not derived.
+     - The sign-off configuration has a ``die_area_um2`` goal of 52,535 to
+       52,536 um2 with its sum, and the plan derives 230 mW from 1.1's
+       163.6 mW scaled by 4/3 with 5% of margin.
+     - Sign-off ``goals``
+   * - DR-41
+     - low
+     - The power density for the IR estimate was given as 3.69 mW per
+       1,000 um2 for 1.1 (it was 4.23), and the drop figures were not
+       derived from 1.1's measured drop.
+     - The plan scales 1.1's measured drop by the power density, and gives
+       the figure for the steady traffic too.
+     - Sign-off ``ir``
+   * - DR-42
+     - low
+     - The logic area under the macro row was given as 34.5 um, but the row
+       snaps to an 8-row grid and the area is 30.9 to 32.5 um, with fewer
+       horizontal tracks than stated.
+     - Corrected. The layout routes with no overflow and no router
+       violation.
+     - Sign-off ``routing``
+   * - DR-43
+     - low
+     - The trial figures quoted the flip-flops' window at FF (40.1 ps) where
+       the window with the SRAM pins was 41.9 ps, and the 360 ps aim named
+       no edge, while the falling edge reached 363.8 ps.
+     - The plan quotes the window over flip-flops and SRAM pins together, and
+       the aim is for the rising edge, at which every register and macro is
+       clocked.
+     - Clock check

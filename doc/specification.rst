@@ -33,6 +33,13 @@ The port list does not change with ``NUM_CHANNELS``. The slices that it leaves
 out are not built, their inputs are not read and their outputs are driven 0.
 With three channels the tester checks three tributaries at a time.
 
+A four-channel derivative, ``dinant_dmp_x4``, builds the same RTL with the
+define ``DINANT_DMP_CHANNELS`` set to 4, so that an analyzer instance checks
+all four tributaries of its port at once. It has its own outline, floorplan,
+clock trunk and sign-off configuration, described in the Four-channel
+derivative section. Without the define the RTL builds three slices, as
+before.
+
 A slice accepts one payload word and emits up to two 66-bit blocks per cycle.
 At 1.475 GHz that is 2.95 G blocks/s against the 1.5625 G blocks/s of 100GbE.
 
@@ -798,10 +805,11 @@ Clock tree
 (``BUFx16f_ASAP7_75t_L``) on M6 and M7 runs east from the pin to the die's
 vertical centre line and down it to a split, which drives one buffer for each
 of the four taps along a north-south spine. There is one tap in the middle of
-each band's logic area and one in the south strip. The split stands halfway
-along the route from the pin to the farthest tap, and a repeater is placed at
-most every 160 um of wire, so the farthest tap is three buffers from the pin.
-The trunk is routed with a rule of 0.16 um width and double spacing, because
+each band's logic area and one in the south strip, where the strip holds 100
+``clk_core`` sinks or more. The split stands halfway along the route from the
+pin to the farthest tap, and a repeater is placed at most every 200 um of wire,
+so the farthest tap is three buffers from the pin. The Four-channel derivative
+section gives the trunk and its figures for four bands. The trunk is routed with a rule of 0.16 um width and double spacing, because
 the width tables of M6 and M7 have no width between 0.032 and 0.16 um.
 
 The tree builder makes only the leaf trees under the taps. The trees behind
@@ -821,8 +829,9 @@ area, never over a macro.
 Target at SS                                   Value
 =============================================  ===============================
 Insertion delay, every sink                    at most 380 ps
-Trunk, pin to the farthest tap                 about 110 ps
-Leaf trees, tap to sink                        at most 210 ps
+Trunk, pin to the farthest tap                 about 110 ps (three
+                                               channels), 130 ps (four)
+Leaf trees, tap to sink                        about 225 ps
 Skew window, flip-flop and SRAM clock pins     60 ps
 SRAM clock pins                                from 15 ps behind to 30 ps
                                                ahead of their registers,
@@ -1108,6 +1117,160 @@ at 2.7 um, half the M6 pitch, and every macro has two or three straps of each
 net over its pins. The routed layout drops 0.97% on VDD and 1.14% on VSS at
 163.6 mW (the gated-macro-clocks run), and dropped 2.21% and 2.03% at 317 mW
 before the macro clocks were gated.
+
+
+Four-channel derivative
+=======================
+
+The derivative builds four slices and 32 macros from the same RTL and the same
+scripts. Only the outline and the settings that follow from it differ, and
+this section derives them from the four-channel netlist. The three-channel
+block keeps its outline and figures.
+
+Outline
+-------
+
+The outline follows the rule of the Outline section, 1.6:1 at 58% of the routed
+layout. The formula there, with the four-channel netlist (109,014 cells at
+synthesis), gives:
+
+===================  ==========================================  ==============
+Term                 Basis                                       Value
+===================  ==========================================  ==============
+A_cells              synthesized standard cells                  16,347.9 um2
+A_scan               25,979 flip-flops swapped for scan twins    1,893.9 um2
+1.137 x cells        tree, repair and taps                       20,740.8 um2
+A_macros             32 macros of 8.36 x 33.6 um                 8,988.7 um2
+Final area           cells and macros                            29,729.5 um2
+A_core               at 58%                                      51,257.8 um2
+===================  ==========================================  ==============
+
+A trial layout on that core (178.200 x 287.820 um) grew by 11.3% from the scan
+netlist, not 13.7%, and its cells and macros took 29,289.3 um2, 57.1% of the
+core. The outline is therefore sized from the trial layout: 29,289.3 / 0.58 =
+50,499 um2 of core, snapped to 3,275 sites by 1,058 rows, a core of
+176.850 x 285.660 um (50,519.0 um2). The die is 2.16 um larger on each side,
+181.170 x 289.980 um, 52,535.7 um2 at 1.601:1, and 14.0% wider and taller than
+the three-channel die. The floorplan script's estimate for the netlist is
+58.85% of this core, inside its one-point band, and the sign-off configuration
+holds the die area to within 1 um2.
+
+Bands, macros and pins
+----------------------
+
+Four bands of equal height lie above the south strip, channel 0 at the north.
+No tributary is absent, so there is no spare pin group. ``STRIP_ROWS`` stays
+at 40, and the strip takes the 42 rows that the division leaves:
+
+=========  ====================
+Region     y in the die (um)
+=========  ====================
+Band 0     219.24 to 287.82
+Band 1     150.66 to 219.24
+Band 2     82.08 to 150.66
+Band 3     13.50 to 82.08
+Strip      2.16 to 13.50
+=========  ====================
+
+Each band is 254 rows (68.58 um), 3.5 um lower than a three-channel band but
+22.2 um wider, so it holds 12,128 um2 against 11,145 um2. The shared logic
+needs 7.4 of the strip's rows. Each slice's eight macros form one row along
+its band's north edge as before, with the same pairs and channels. The row
+starts at x = 55.19 um and is 111.8 um long, with 6.80 um between pairs, so the
+banks and shifters lie in the centre and east of the die. The row snaps to an
+8-row grid, so the logic area under it is 30.9 um (band 3) to 32.5 um (band 0)
+high, against 37.5 um in a three-channel band, and each band has about 15%
+fewer horizontal tracks there for the read bits, the write bus and the
+shifter. The trial layout routed them with no overflow.
+
+The pins keep their order, pitch and layers. Each tributary's 144 framer pins
+(20.7 um of edge) are centred in its band on the west edge and its 141
+analyzer pins in the same band on the east edge, the register port and scan
+pins keep their three groups on the south edge, and ``clk_core`` stands at the
+north end of the west edge. The pin table of the four-channel views gives
+every position.
+
+Clock trunk
+-----------
+
+The trunk of the Clock tree section serves four bands. Its delay was estimated
+before the tree was built, from release 1.1's routed trunk at SS (sign-off
+extraction), with wire delay taken as growing with the square of the length:
+
+==========================================  ==============  ==============
+Stage                                       1.1, three      Four channels,
+                                            channels        estimate
+==========================================  ==============  ==============
+Pin buffer output                           28.9 ps         29 ps
+Pin to split, wire                          154 um, 19.8    156 um, 21
+Split buffer, all legs                      348 um, 36.6    383 um, 40
+Split to farthest band tap, wire            121 um, 25.0    192 um, 40
+Farthest band tap input                     110.3 ps        130 ps
+Insertion, every sink                       331.9 ps        about 357 ps
+==========================================  ==============  ==============
+
+The estimate assumes the two rules below. With the three-channel rules the
+split would drive a fifth leg of about 185 um to a tap in the strip, and the
+longer legs would take a repeater each, so the farthest band tap would be four
+or five buffers from the pin and the insertion near 375 ps. That leaves no
+margin on 380 ps.
+
+* A repeater stands every 200 um of wire at most, not 160 um. A
+  ``BUFx16f_ASAP7_75t_L`` stage costs about 35 ps at SS, more than the 15 ps
+  that the longer wire adds, so no leg of this die takes a repeater and every
+  tap is three buffers from the pin. No three-channel leg is longer than
+  160 um, so that trunk does not change.
+* A strip with fewer than 100 ``clk_core`` sinks gets no tap, and its sinks
+  hang on the last band's tap, whose tree reaches them from less than 20 um
+  away. The four-channel strip is 42 rows, and placement leaves it few or no
+  core registers (none in the trial layouts), while its tap would load the
+  split with the longest leg. The three-channel strip and pin group hold 738
+  sinks and keep their tap.
+
+The split stands halfway along the route from the pin to the farthest tap,
+unless that point falls on a macro row. For four channels the midpoint falls in
+band 1's row, and the split stands just north of it at (90.6, 219.3) um,
+156 um of wire from the pin and 192 um from band 3's tap. The trunk stays on
+M6 and M7 at 0.16 um width and double spacing, and the macro clock gates stay
+in their bank channels, as in 1.1.
+
+The aim is at most 360 ps of insertion at SS, on the rising edge at which
+every register and macro is clocked, and a window under 60 ps at SS and FF over
+the flip-flops and all 64 SRAM clock pins together. On the layout of this
+outline the flow's own routed report gives 360.7 ps and a window of 49.6 ps at
+SS and 42.6 ps at FF, where 1.1 gave 347.3 ps and 41.7 ps in the same report
+and 331.9 ps and 49.1 ps in sign-off.
+
+Power grid
+----------
+
+The grid of the Power section is used unchanged. Its pitches do not depend on
+the outline, so every macro again has two or three M5 straps of each net over
+its pins. Release 1.1 drew 163.6 mW on the workload, 112.1 mW of it in the
+macros, over 38,654 um2 of core, and dropped 0.97% on VDD and 1.14% on VSS.
+Scaled by 4/3 for the fourth slice, the block draws about 218 mW over
+50,519 um2, 4.32 mW per 1,000 um2 against 4.23, so the drop is expected near
+1.0% and 1.2%. Over the steady traffic alone (about 282 mW) it would be near
+1.3% and 1.5%, within 3%. The power goal of the four-channel configuration is
+230 mW on the whole workload run, 218 mW with about 5% of margin.
+
+Scan
+----
+
+The 25,892 ``clk_core`` flip-flops fill chains 0 to 30 with 835 or 836 each,
+and chain 31 keeps the 87 ``clk_reg`` flip-flops. Where the rounded-up share
+would leave the last chain more than 2% short, the stitching step spreads the
+shortfall over the last chains. A shift of 836 bits takes 4.2 us at 200 MHz.
+
+Sign-off run
+------------
+
+Release 1.1's whole sign-off run peaked near 30 GB on this 48 GB machine. The
+four-channel layout has about 33% more routed cells, so about 40 GB is
+expected. The run is made alone, on 8 cores (``-j 8``), with no other run
+beside it, and its peak is recorded. If a check does not fit, its stage, its
+peak and what was tried are recorded, and the check is listed as open. The
+design is not reduced to fit.
 
 
 Cell mix
