@@ -25,9 +25,19 @@ fixed-outline-and-pins      sign-off     +17.4     0         +7.9      68       
 release-1.0                 release      +17.4     0         +7.9      68        0      22,065
 gated-macro-clocks          sign-off     +18.9     0         +7.9      81        0      21,928
 release-1.1                 release      +18.9     0         +7.9      81        0      21,928
+x4-signoff (window 36)      sign-off     +31.7     0         +7.4      n/a       0      29,128
+x4-signoff (window 24)      sign-off     +26.5     0         +7.8      n/a       0      29,062
+x4-signoff (port moves)     sign-off     +26.8     0         +6.0      n/a       0      28,925
+x4-signoff                  sign-off     +26.9     0         +5.4      159       0      28,981
 ==========================  ===========  ========  ========  ========  ========  =====  ==========
+
+The four-channel rows are in the record ``x4-signoff.rst``. Its trial rows
+were timed by the sign-off command's parasitics and slack checks alone, and
+their overflow was not kept.
 
 The picture ``placed.png`` is made from the placed layout by ``make picture``,
 and ``routed.png`` the same way from the final layout's picture.
+``x4_placed.png``, ``x4_routed.png`` and ``x4_clock_report.txt`` are the
+same for the four-channel layout (``make x4-picture``, ``make x4-layout-checks``).
 ``clock_report.txt`` is written by ``make clock-report``, and ``signoff.csv``
 by the sign-off command's ``--record``.
