@@ -267,6 +267,45 @@ layout, which leaves room for the traffic's higher power. The figures come from
 the whole sign-off run of the gated-macro-clocks run.
 
 
+Four-channel derivative
+=======================
+
+The four-channel derivative (``dinant_dmp_x4``) is a separate hard block of
+the same module, ``dinant_dmp``, with all four tributaries built. Its views
+are in ``views/x4/`` and ``build/x4/views/``, written by ``make x4-views``, and
+everything above holds for it except the figures below.
+
+=====================================  ======================================
+Item                                   Four channels
+=====================================  ======================================
+Die                                    181.170 x 289.980 um (52,535.7 um2),
+                                       1.6:1
+Macros                                 32, in four bands of eight
+Pins                                   the same order, pitch and layers. Each
+                                       tributary's framer and analyzer pins
+                                       are centred in its band of 68.58 um,
+                                       band 0 from y = 219.24 um, band 3 from
+                                       13.50 um, and the pin table in
+                                       ``views/x4/`` gives every position.
+                                       No pin group is left for an absent
+                                       tributary
+``clk_core`` insertion in the model    287.8 to 336.7 ps at SS, 214.6 to
+(zero slew, rising edge)               251.4 ps at TT, 169.4 to 209.8 ps at
+                                       FF. Take 312.2 ps at SS and 189.6 ps
+                                       at FF as the register arrival
+``clk_reg`` insertion in the model     41.6 to 45.7 ps at SS, 26.1 to
+                                       28.6 ps at FF
+Power at SS on the workload            211.9 mW on the workload, of which the
+                                       32 macros take 144.2 mW (an estimate)
+Own static IR drop                     1.02% on VDD and 1.09% on VSS at
+                                       211.9 mW
+=====================================  ======================================
+
+The block's share of the chip's IR-drop budget should be taken as 1.5%
+of VDD on each rail, which leaves room for the steady traffic's higher power.
+The figures come from the four-channel sign-off run (x4-signoff).
+
+
 Fixed and provisional items
 ===========================
 

@@ -1236,10 +1236,12 @@ in their bank channels, as in 1.1.
 
 The aim is at most 360 ps of insertion at SS, on the rising edge at which
 every register and macro is clocked, and a window under 60 ps at SS and FF over
-the flip-flops and all 64 SRAM clock pins together. On the layout of this
-outline the flow's own routed report gives 360.7 ps and a window of 49.6 ps at
-SS and 42.6 ps at FF, where 1.1 gave 347.3 ps and 41.7 ps in the same report
-and 331.9 ps and 49.1 ps in sign-off.
+the flip-flops and all 64 SRAM clock pins together. Sign-off's extraction put
+band 0's trees about 30 ps earlier against band 3's than the placed estimate
+did, so the four-channel settings balance to a window of 16 ps on that
+estimate, not 36 ps (``BALANCE_WINDOW_PS``). The routed layout then has
+353.3 ps of insertion and a window of 55.0 ps at SS and 59.3 ps at FF
+(x4-signoff run).
 
 Power grid
 ----------
