@@ -128,10 +128,10 @@ Power by part: macros 144.2 mW, flip-flops 32.3, tree 19.7, clock gates 0.3,
 hold buffers 1.9 and logic 13.6 mW. Each bank's write clock pulses in 21.0%
 to 21.1% of the workload's cycles and its read clock in 12.8% to 13.5%. The
 whole workload run, about half of which carries traffic, is what the 230 mW
-goal is judged on. The steady-traffic probe (``signoff/steady_power_x4.toml``)
-was started after the run and had not finished when this record was written,
-so its figure is not given here. Scaled from three channels (211.4 / 163.6)
-it would be about 274 mW, an estimate.
+goal is judged on. Over the steady traffic alone the steady-traffic probe
+(``signoff/steady_power_x4.toml``, run after the sign-off on the same build)
+gives 281.8 mW, above the 230 mW of the goal, as 211.4 mW was above 200 mW
+for three channels.
 
 The cause of the miss is the band-to-band spread described above: band 0's
 ungated tree, which holds slice 0's event output registers, arrives early at
