@@ -8,9 +8,11 @@ read_sdc $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
 
 # Mend hold and setup on the routed wires
-# The earlier repairs saw estimated wires only.
+# The earlier repairs saw estimated wires only. The margin is 3 ps unless the settings give ROUTED_HOLD_MARGIN.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_routed_timing -hold_margin 3 -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+set routed_hold_margin [expr {[info exists ::env(ROUTED_HOLD_MARGIN)] ? $::env(ROUTED_HOLD_MARGIN) : 3}]
+repair_routed_timing -hold_margin $routed_hold_margin \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 report_worst_slack -max
 report_worst_slack -min
 
