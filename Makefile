@@ -19,6 +19,7 @@ CHANNELS_BUILT := 4
 SRAM_COUNT := 32
 VIEWS_COMMITTED ?= views/x4
 PICTURE_PREFIX := runs/x4_
+CLOCK_OFFSETS_TABLE := flow/clock_offsets_x4.tsv
 # The four-channel sign-off runs on 8 cores, so that its peak memory stays within the machine's 48 GB.
 SIGNOFF_JOBS := -j 8
 else ifeq ($(VARIANT),)
@@ -30,6 +31,7 @@ CHANNELS_BUILT := 3
 SRAM_COUNT := 24
 VIEWS_COMMITTED ?= views
 PICTURE_PREFIX := runs/
+CLOCK_OFFSETS_TABLE :=
 SIGNOFF_JOBS :=
 else
 $(error VARIANT is empty for the three-channel block or x4 for the four-channel one, not '$(VARIANT)')
@@ -74,8 +76,8 @@ FLOORPLAN_INPUTS := $(SYNTH_DIR)/dinant_dmp.v $(LAYOUT_SETTINGS) tools/flow.mk c
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(LAYOUT_SETTINGS) flow/scan_stitch.tcl
 REPORT_INPUTS := $(RESULTS)/3_place.odb flow/report_place.tcl flow/picture.tcl constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(LAYOUT_SETTINGS) flow/route.mk flow/clock_trunk.tcl flow/cts_post.tcl flow/clock_balance.tcl \
-	constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
-ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/route.mk flow/route_layers.tcl flow/global_route_pre.tcl $(ROUTE_HOOKS) \
+	constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc $(CLOCK_OFFSETS_TABLE)
+ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(LAYOUT_SETTINGS) flow/route.mk flow/route_layers.tcl flow/global_route_pre.tcl $(ROUTE_HOOKS) \
 	constraints/func.sdc constraints/interfaces.sdc
 FINAL_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/route.mk flow/final_rc.tcl flow/final_outputs.tcl flow/picture.tcl \
 	flow/report_stage.tcl constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
@@ -280,6 +282,17 @@ MODEL_CHECK_VIEWS ?= $(BUILD_ROOT)/views
 VIEWS_DIR ?= $(BUILD_ROOT)/views
 include checks.mk
 
+# Clock tree corrections for the next layout
+# The table gives, for each tap and clock gate, how far sign-off's extraction of this layout moved its registers
+# against the placement estimate that the balancing step used. Run it after the clock check of a whole sign-off,
+# or of a parasitics run given as LAYOUT_CHECKS_PARASITICS, and commit the table, which names CLOCK_OFFSETS_SOURCE.
+CLOCK_OFFSETS_SOURCE ?= $(LAYOUT_CHECKS_PARASITICS)
+.PHONY: clock-offsets
+clock-offsets: clock-check
+	@test -n "$(CLOCK_OFFSETS_TABLE)" || { echo "clock offsets: this configuration balances without a table"; false; }
+	python3 scripts/clock_offsets.py --branches $(ORFS_DIR)/reports/asap7/dinant_dmp/base/clock_branches.tsv \
+		--checks $(LAYOUT_CHECKS_DIR) --source "$(CLOCK_OFFSETS_SOURCE)" --output $(CLOCK_OFFSETS_TABLE)
+
 # Hand-off views of the routed block
 include tools/views.mk
 include views.mk
@@ -297,7 +310,7 @@ signoff:
 
 # Four-channel shortcuts
 X4_TARGETS := flow synth place cts route final check-routed equiv-final views views-update signoff layout-checks \
-	model-check scan-shift x-check picture ci-flow
+	model-check scan-shift x-check picture ci-flow clock-offsets
 $(addprefix x4-,$(X4_TARGETS)):
 	$(MAKE) --no-print-directory VARIANT=x4 $(@:x4-%=%)
 

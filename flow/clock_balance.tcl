@@ -12,24 +12,49 @@ proc clock_pins {inst} {
     return {}
 }
 
-# Return the late arrival at the slow corner on a pin
+# Return the late arrival at the slow corner on a pin, moved by the correction of its branch
 proc pin_arrival {iterm} {
-    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+    expr {[get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        + [net_offset [$iterm getNet]]}
+}
+
+# Return the correction of the branch that a clock net belongs to
+# A net that the tree reading has not seen, such as a new feeder's output, takes that of the net above it.
+proc net_offset {net} {
+    global clock_offset
+    for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+        if {[info exists clock_offset([$net getName])]} {
+            return $clock_offset([$net getName])
+        }
+        set above NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set pins [clock_pins [$iterm getInst]]
+                if {[llength $pins]} {
+                    set above [[lindex $pins 0] getNet]
+                }
+            }
+        }
+        set net $above
+    }
+    return 0.0
 }
 
 # Read the tree of clk_core from the pin down
 # Each net gets its driver, the cells and sinks it drives, and its domain, the list of clock gates above it. A cell
 # may move only to a net of its own domain, or the gating would change.
 proc read_clock_tree {} {
-    global clock_order clock_driver clock_cells clock_sinks clock_domain
+    global clock_order clock_driver clock_cells clock_sinks clock_domain clock_offset branch_offset
     array unset clock_driver
     array unset clock_cells
     array unset clock_sinks
     array unset clock_domain
+    array unset clock_offset
     set root [[ord::get_db_block] findNet clk_core]
     set clock_order [list $root]
     set clock_driver([$root getName]) NULL
     set clock_domain([$root getName]) {}
+    set clock_offset([$root getName]) 0.0
     for {set index 0} {$index < [llength $clock_order]} {incr index} {
         set net [lindex $clock_order $index]
         set name [$net getName]
@@ -46,6 +71,10 @@ proc read_clock_tree {} {
                 lappend clock_order $child
                 set clock_driver([$child getName]) $inst
                 set clock_domain([$child getName]) $clock_domain($name)
+                set clock_offset([$child getName]) $clock_offset($name)
+                if {[info exists branch_offset([$inst getName])]} {
+                    set clock_offset([$child getName]) $branch_offset([$inst getName])
+                }
                 if {[string match ICG* [[$inst getMaster] getName]]} {
                     lappend clock_domain([$child getName]) [$inst getName]
                 }
@@ -123,7 +152,12 @@ proc sram_aim {net window_start window_end} {
         set buses [expr {[[$pin getMTerm] getName] eq "rclk" ? "raddr_in ren_in" : "waddr_in wdata_in wmask_in"}]
         foreach bus $buses {
             foreach start [get_fanin -to [get_pins [$inst getName]/${bus}*] -startpoints_only -flat] {
-                set total [expr {$total + [get_property $start arrival_max_rise]}]
+                set offset 0.0
+                set start_net [get_nets -quiet -of_objects $start]
+                if {[llength $start_net] == 1} {
+                    set offset [net_offset [sta::sta_to_db_net $start_net]]
+                }
+                set total [expr {$total + [get_property $start arrival_max_rise] + $offset}]
                 incr count
             }
         }
@@ -177,7 +211,7 @@ proc hang_cell {inst net load fed} {
     set block [ord::get_db_block]
     set name clk_delay_$delay_count
     incr delay_count
-    set feeder [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${name}_buf]
+    set feeder [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::tree_class] ${name}_buf]
     lassign [[$load getInst] getOrigin] x y
     $feeder setLocation $x $y
     $feeder setPlacementStatus PLACED
@@ -300,9 +334,29 @@ proc insert_delay {inst master count} {
 
 # Share the tree with the procs above
 # The flow sources the post-tree hook inside a proc.
-global clock_order clock_driver clock_cells clock_sinks clock_domain clock_low clock_high delay_count
+global clock_order clock_driver clock_cells clock_sinks clock_domain clock_low clock_high delay_count tree_class
+global clock_offset branch_offset
 set delay_count 0
+set tree_class [expr {[info exists ::env(TREE_CLASS)] ? $::env(TREE_CLASS) : "L"}]
 set report [open $::env(REPORTS_DIR)/clock_balance.txt w]
+
+# Read the corrections of the taps and clock gates, where the settings name a table
+# Each gives how much later the registers below a cell arrived on sign-off's extraction, at SS and FF together,
+# than on the placement estimate, against the tree as a whole. Every arrival below the cell is moved by it.
+array unset branch_offset
+if {[info exists ::env(CLOCK_OFFSETS)]} {
+    set table [open $::env(CLOCK_OFFSETS)]
+    foreach line [split [read $table] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set fields [split $line \t]
+        if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 1]]} {
+            error "balance: $::env(CLOCK_OFFSETS) has a line that is not a correction: $line"
+        }
+        set branch_offset([lindex $fields 0]) [lindex $fields 1]
+    }
+    close $table
+    puts "balance: [array size branch_offset] branch corrections from $::env(CLOCK_OFFSETS)"
+}
 
 # Measure the tree as built
 read_clock_tree
@@ -386,10 +440,57 @@ puts [format "balance: clk_core sinks %.1f to %.1f ps after the moves, window %.
 # delay buffers in front of its driver, the highest such branch first. Each step is the top of the delays measured
 # for one buffer in front of a tree cell at SS, and a cell that drives registers adds 4 ps through its slower input,
 # so a round falls short rather than over. Three rounds, each measured again, make up the shortfall.
-set delay_steps {BUFx6f_ASAP7_75t_L 17.0 BUFx4f_ASAP7_75t_L 19.0 BUFx3_ASAP7_75t_L 21.0 BUFx2_ASAP7_75t_L 25.0}
+set delay_steps [list BUFx6f_ASAP7_75t_$tree_class 17.0 BUFx4f_ASAP7_75t_$tree_class 19.0 BUFx3_ASAP7_75t_$tree_class 21.0 \
+    BUFx2_ASAP7_75t_$tree_class 25.0]
+
+# Bound a branch's delay by the SRAM clock gates below it, where the settings ask for it
+# Otherwise a delay in front of a leaf that also drives an SRAM clock gate can carry that gate's pins past its aim,
+# after the gate's own delay chain was sized. The branch is then delayed for its registers alone, and the SRAM
+# gates below bound how far.
+set sram_bound [expr {[info exists ::env(BALANCE_SRAM_BOUND)] && $::env(BALANCE_SRAM_BOUND)}]
+proc register_span {window_start window_end} {
+    global clock_order clock_cells clock_sinks clock_low clock_high register_low register_high sram_room
+    array unset register_low
+    array unset register_high
+    array unset sram_room
+    foreach net [lreverse $clock_order] {
+        set name [$net getName]
+        set low 1e30
+        set high -1e30
+        set room 1e30
+        foreach iterm $clock_sinks($name) {
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                set arrival [pin_arrival $iterm]
+                set low [expr {min($low, $arrival)}]
+                set high [expr {max($high, $arrival)}]
+            }
+        }
+        foreach inst $clock_cells($name) {
+            set child [[[lindex [clock_pins $inst] 1] getNet] getName]
+            if {[drives_macros $inst]} {
+                set aim [sram_aim [[lindex [clock_pins $inst] 1] getNet] $window_start $window_end]
+                if {$aim ne ""} {
+                    set room [expr {min($room, $aim + 3.0 - $clock_high($child))}]
+                }
+                continue
+            }
+            set low [expr {min($low, $register_low($child))}]
+            set high [expr {max($high, $register_high($child))}]
+            set room [expr {min($room, $sram_room($child))}]
+        }
+        set register_low($name) $low
+        set register_high($name) $high
+        set sram_room($name) $room
+    }
+}
+global register_low register_high sram_room
+
 for {set round 1} {$round <= 3} {incr round} {
     array unset shift
     set inserted 0
+    if {$sram_bound} {
+        register_span $window_start $window_end
+    }
     foreach net $clock_order {
         set name [$net getName]
         if {![info exists shift($name)]} {
@@ -408,6 +509,10 @@ for {set round 1} {$round <= 3} {incr round} {
             }
             set need [expr {$start - $clock_low([$child getName]) - $shift($name)}]
             set room [expr {$end - $clock_high([$child getName]) - $shift($name)}]
+            if {$sram_bound && $aim eq ""} {
+                set need [expr {$start - $register_low([$child getName]) - $shift($name)}]
+                set room [expr {min($end - $register_high([$child getName]), $sram_room([$child getName])) - $shift($name)}]
+            }
             if {$need <= 0.0 || $room < $need - 4.0} continue
             set extra [expr {[llength $clock_sinks([$child getName])] ? 4.0 : 0.0}]
             set best ""
@@ -436,3 +541,25 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$inserted} break
 }
 close $report
+
+# Record each sink's estimate and the taps and gates above it
+# The corrections for the next layout are drawn from this record and the extracted arrivals.
+set branches [open $::env(REPORTS_DIR)/clock_branches.tsv w]
+puts $branches "#pin\testimate_ss_ps\tcells"
+foreach net $clock_order {
+    foreach iterm $clock_sinks([$net getName]) {
+        set cells {}
+        set above $net
+        while {$clock_driver([$above getName]) ne "NULL"} {
+            set driver $clock_driver([$above getName])
+            set driver_name [$driver getName]
+            if {[string match ICG* [[$driver getMaster] getName]] || [string match clk_trunk_*_buf $driver_name]} {
+                lappend cells $driver_name
+            }
+            set above [[lindex [clock_pins $driver] 0] getNet]
+        }
+        set raw [expr {[pin_arrival $iterm] - [net_offset $net]}]
+        puts $branches [format "%s/%s\t%.2f\t%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $raw [join $cells " "]]
+    }
+}
+close $branches

@@ -2,22 +2,31 @@
 
 # Share the layout with the procs below
 # The flow sources this hook inside a proc.
-global block dbu trunk_master site_width row_height macro_boxes trunk_count trunk_nets
+global block dbu trunk_master site_width row_height macro_boxes trunk_count trunk_nets taps tap_nets spine_x
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+# Threshold class of every clock buffer, LVT unless the settings name another
+set tree_class [expr {[info exists ::env(TREE_CLASS)] ? $::env(TREE_CLASS) : "L"}]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_$tree_class]
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
-# Keep the flow's cell bars and build every tree from LVT buffers
+# Keep the flow's cell bars and build every tree from buffers of the tree's class
 # The flow sets its bars only after this hook, and the builder otherwise takes SLVT and RVT buffers.
 set_dont_use $::env(DONT_USE_CELLS)
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
-    BUFx24_ASAP7_75t_L}
+set tree_buffers [lmap size {4 6f 8 12f 16f 24} {string cat BUFx $size _ASAP7_75t_ $tree_class}]
 set tree_args [list -buf_list $tree_buffers -apply_ndr none]
+
+# Bar other threshold classes from the tree where the settings ask for it
+# The builder balances a gated tree against the tap tree above it by swapping its buffers for another class, and
+# a branch of one class then scales differently from SS to FF than the trees of another beside it. The bar is
+# lifted after the balancing step, so that repair may still use these cells on data paths.
+if {[info exists ::env(TREE_DONT_USE)]} {
+    set_dont_use [get_lib_cells $::env(TREE_DONT_USE)]
+}
 if {[info exists ::env(TREE_BUILDER_ARGS)]} {
     lappend tree_args {*}$::env(TREE_BUILDER_ARGS)
 }
@@ -154,7 +163,6 @@ set pin_point [list [expr {[$pin_box xMax] / double($dbu) + 1.0}] [expr {[$pin_b
 set across [expr {abs($centre_x - [lindex $pin_point 0])}]
 set farthest [expr {$across + [lindex $pin_point 1] - [lindex $taps [lindex $used end] 1]}]
 set split [clear_of_macros $centre_x [expr {[lindex $pin_point 1] - max($farthest / 2.0 - $across, 0.0)}]]
-puts [format "trunk: split at %.1f %.1f" {*}$split]
 
 # Make a placed trunk buffer that drives a new net
 set trunk_count 0
@@ -194,16 +202,53 @@ proc trunk_leg {net from to} {
     return $net
 }
 
+# Drive a group of taps through splits whose two legs are equal in length
+# The group's split stands on the spine, at the middle of the first and last tap of the group, and each half gets a
+# split of its own until one tap is left. The two legs of every split then run the same length on the same layers.
+proc matched_splits {net point indices} {
+    global taps tap_nets spine_x
+    if {[llength $indices] == 1} {
+        set index [lindex $indices 0]
+        dict set tap_nets $index [trunk_buffer {*}[lindex $taps $index] [trunk_leg $net $point [lindex $taps $index]]]
+        return
+    }
+    set half [expr {[llength $indices] / 2}]
+    foreach group [list [lrange $indices 0 $half-1] [lrange $indices $half end]] {
+        set middle [list $spine_x [expr {([lindex $taps [lindex $group 0] 1] + [lindex $taps [lindex $group end] 1]) / 2.0}]]
+        if {[llength $group] == 1} {
+            matched_splits $net $point $group
+        } else {
+            matched_splits [trunk_buffer {*}$middle [trunk_leg $net $point $middle]] $middle $group
+        }
+    }
+}
+
 # Build the trunk from the pin
 foreach iterm [$root_net getITerms] {
     $iterm disconnect
 }
 set net [trunk_buffer {*}$pin_point $root_net]
-set split_net [trunk_buffer {*}$split [trunk_leg $net $pin_point $split]]
 set tap_nets {}
-foreach index $used {
-    set tap [lindex $taps $index]
-    dict set tap_nets $index [trunk_buffer {*}$tap [trunk_leg $split_net $split $tap]]
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) eq "matched"} {
+    # Stand the spine west of the macro rows, near enough to the pin that its leg takes no repeater
+    # Every tap is then the same number of buffers and the same length of wire from the pin.
+    set count [llength $used]
+    if {$count & ($count - 1)} {
+        error "trunk: matched legs need a power of two taps, not $count"
+    }
+    set west_edge [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
+    set middle_y [expr {([lindex $taps [lindex $used 0] 1] + [lindex $taps [lindex $used end] 1]) / 2.0}]
+    set spine_x [expr {min($west_edge - 1.0, [lindex $pin_point 0] + 199.0 - ([lindex $pin_point 1] - $middle_y))}]
+    set split [list $spine_x $middle_y]
+    puts [format "trunk: matched legs from a split at %.1f %.1f" {*}$split]
+    matched_splits [trunk_buffer {*}$split [trunk_leg $net $pin_point $split]] $split $used
+} else {
+    puts [format "trunk: split at %.1f %.1f" {*}$split]
+    set split_net [trunk_buffer {*}$split [trunk_leg $net $pin_point $split]]
+    foreach index $used {
+        set tap [lindex $taps $index]
+        dict set tap_nets $index [trunk_buffer {*}$tap [trunk_leg $split_net $split $tap]]
+    }
 }
 puts "trunk: $trunk_count buffers"
 
@@ -239,13 +284,17 @@ set_dont_touch [get_nets $trunk_names]
 # Upsize the clock gates of large trees and of the SRAM clocks
 # An ICGx2 that drives the root of a 3,000-sink tree takes 90 ps, which puts its registers far behind the rest.
 # Two macro clock pins load a gate with about 50 fF, on which an ICGx2 took 136 ps at SS and 63 ps at FF, so the
-# SRAM pins led their registers by 25 ps more at FF than at SS.
-set large_gate_master [$db findMaster ICGx5_ASAP7_75t_L]
+# SRAM pins led their registers by 25 ps more at FF than at SS. Every clock gate takes the tree's class, so that a
+# gated branch scales between corners as the ungated ones do.
+set large_gate_master [$db findMaster ICGx5_ASAP7_75t_$tree_class]
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set master_name [[$inst getMaster] getName]
+    if {![string match ICG* $master_name]} continue
     set net [[$inst findITerm GCLK] getNet]
     if {[llength [$net getITerms]] > 500 || [$net getName] in $macro_gate_nets} {
         $inst swapMaster $large_gate_master
+    } elseif {$tree_class ne "L"} {
+        $inst swapMaster [$db findMaster [regsub {_L$} $master_name _$tree_class]]
     }
 }
 

@@ -20,6 +20,11 @@ proc driver_of {net} {
 report_clock_latency
 source [file join [file dirname [info script]] clock_balance.tcl]
 
+# Lift the tree's bar on other threshold classes
+if {[info exists ::env(TREE_DONT_USE)]} {
+    unset_dont_use [get_lib_cells $::env(TREE_DONT_USE)]
+}
+
 # Give each analyzer output a driver of its own
 # The inverter after an output register also feeds the checker inside the slice. Hold repair towards the checker
 # then put its buffers in front of that shared inverter, and they cost the port path up to 150 ps at SS. A copy of

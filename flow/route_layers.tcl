@@ -16,6 +16,13 @@ set core [$block getCoreArea]
 set spine_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set spine_low {}
 set spine_high {}
+
+# Follow a trunk of matched legs to its spine, which also takes the pin's leg down from the north edge
+if {[info exists ::env(CLOCK_TRUNK)] && $::env(CLOCK_TRUNK) eq "matched"} {
+    set split [$block findInst clk_trunk_1_buf]
+    set spine_x [expr {([lindex [$split getLocation] 0] + [[$split getMaster] getWidth] / 2.0) / $dbu}]
+    set spine_high [expr {double([lindex [[$block findInst clk_trunk_0_buf] getLocation] 1]) / $dbu}]
+}
 foreach net [$block getNets] {
     if {![string match clk_trunk_* [$net getName]]} {
         continue
