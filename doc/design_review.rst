@@ -537,3 +537,62 @@ do. The layout is that of the four-channel sign-off run (x4-signoff).
        the aim is for the rising edge, at which every register and macro is
        clocked.
      - Clock check
+
+
+Four-channel clock tree
+=======================
+
+The first four-channel layout (x4-signoff) was read against its reports, and
+the tree was then rebuilt (x4-tree-balance run). The findings on that layout
+and what the rebuilt layout shows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-44
+     - high
+     - The trunk's legs were matched by added delay against unequal wire: the
+       split stood 16 um from band 0's tap and 192 um from band 3's, and the
+       balancing step delayed the near bands on the placement estimate, which
+       took the wide trunk as M5 at its least width. On sign-off's extraction
+       the bands' mean arrivals spread by 37 ps at SS and 39 ps at FF, and a
+       slice 0 event register was 36.9 ps from the mean at FF and 34.3 ps at
+       TT, over sign-off's 33.9 ps.
+     - Legs equal in length and layer from one split through two sub-splits
+       to the four taps. Every clock buffer and gate is SLVT. The balancing
+       step bounds a leaf's delay by the SRAM aims below it and reads
+       corrections drawn from the extraction at SS and FF. Port skew is
+       14.3 ps at SS and 8.3 ps at FF (x4-tree-4).
+     - Sign-off ``clocks``, clock check, clock report
+   * - DR-45
+     - medium
+     - The window at FF was 59.3 ps against the specification's 60 ps, so the
+       first ECO that moved a clock pin by 1 ps would fail it.
+     - The plan aims at 50 ps at most at both corners. The rebuilt layout has
+       29.9 ps at SS and 21.6 ps at FF (x4-tree-4).
+     - Clock check
+   * - DR-46
+     - medium
+     - The transcoder-to-checker paths of the four-channel layout were not
+       traced for hold cells, though in release 1.1 such cells came from a
+       capture gate on another band's tap and from mixed threshold classes.
+     - Traced at FF on the sign-off parasitics: 34 such cells in x4-signoff,
+       37 in x4-tree-4. In x4-tree-4 launch and capture hang on the same
+       band's tap, every clock cell is SLVT, the capture clock is 10.1 ps
+       behind the launch clock, and the paths keep +25 to +33 ps with the
+       cells and about 10 ps without. The cells were left in place.
+     - Sign-off ``slack``
+   * - DR-47
+     - low
+     - The power goal of 230 mW is judged on the whole workload run, about
+       half of which carries traffic, while steady traffic drew 281.8 mW on
+       the first layout.
+     - Not changed. The goal stays on the workload, and the record and the
+       README give the steady-traffic figure beside it.
+     - Sign-off ``power``, steady-traffic probe

@@ -1193,13 +1193,46 @@ every position.
 Clock trunk
 -----------
 
-The trunk of the Clock tree section serves four bands. Its delay was estimated
-before the tree was built, from release 1.1's routed trunk at SS (sign-off
+The three-channel trunk matches its taps by delay: the split stands near the
+pin's end of the spine, and the balancing step delays the near bands' trees
+on the placement estimate. On the four-channel die that left a 37 ps gradient
+from band 0 to band 3 on sign-off's extraction, because the estimate takes the
+wide trunk as M5 at its least width and the delay buffers and wires that it
+balanced scale differently from the extraction and between corners
+(x4-tree-balance run). The four-channel trunk therefore has legs that are
+equal by construction.
+
+The pin buffer drives one leg to a split that stands on a spine west of the
+macro rows, at the middle of bands 0 and 3. The split drives two sub-splits on
+the same spine, each at the middle of its two bands' taps, and each sub-split
+drives the taps of those two bands. The taps stay in the middle of each band's
+logic area. Every tap is thus four buffers and the same length of wire on the
+same layers from the pin, so the taps arrive together at every corner. The
+spine stands as far east as the macro rows allow while the leg from the pin
+stays under 200 um and takes no repeater:
+
+==================================  ==========================  ============
+Leg                                 From, to (um)               Length (um)
+==================================  ==========================  ============
+Pin buffer to split                 (1.1, 287.0) to (44.7,      199
+                                    131.6)
+Split to each sub-split             to (44.7, 200.6) and        69
+                                    (44.7, 62.5)
+Sub-split to each tap               to (90.1, 235.2 / 166.1 /   80
+                                    97.2 / 27.8)
+==================================  ==========================  ============
+
+Its delay was estimated before it was built, by the method of the table
+below, from the stage delays of the first four-channel trunk (x4-signoff
+run): the pin buffer 24 ps, the 199 um leg about 34 ps, each split about
+30 ps with 5 to 6 ps of wire after it, about 134 ps to a tap input, 12 ps
+more than the first trunk's farthest tap, so about 365 ps of insertion. The
+first trunk was estimated from release 1.1's routed trunk at SS (sign-off
 extraction), with wire delay taken as growing with the square of the length:
 
 ==========================================  ==============  ==============
 Stage                                       1.1, three      Four channels,
-                                            channels        estimate
+                                            channels        first trunk
 ==========================================  ==============  ==============
 Pin buffer output                           28.9 ps         29 ps
 Pin to split, wire                          154 um, 19.8    156 um, 21
@@ -1209,39 +1242,43 @@ Farthest band tap input                     110.3 ps        130 ps
 Insertion, every sink                       331.9 ps        about 357 ps
 ==========================================  ==============  ==============
 
-The estimate assumes the two rules below. With the three-channel rules the
-split would drive a fifth leg of about 185 um to a tap in the strip, and the
-longer legs would take a repeater each, so the farthest band tap would be four
-or five buffers from the pin and the insertion near 375 ps. That leaves no
-margin on 380 ps.
+Two rules of the Clock tree section serve both configurations. A repeater
+stands every 200 um of wire at most, because a ``BUFx16f`` stage costs more at
+SS than the wire it saves. A strip with fewer than 100 ``clk_core`` sinks gets
+no tap, and its sinks hang on the last band's tap, whose tree reaches them from
+less than 20 um away. The four-channel strip is 42 rows, and placement leaves
+it few or no core registers. The three-channel strip and pin group hold 738
+sinks and keep their tap. The trunk stays on M6 and M7 at 0.16 um width and
+double spacing, and the macro clock gates stay in their bank channels.
 
-* A repeater stands every 200 um of wire at most, not 160 um. A
-  ``BUFx16f_ASAP7_75t_L`` stage costs about 35 ps at SS, more than the 15 ps
-  that the longer wire adds, so no leg of this die takes a repeater and every
-  tap is three buffers from the pin. No three-channel leg is longer than
-  160 um, so that trunk does not change.
-* A strip with fewer than 100 ``clk_core`` sinks gets no tap, and its sinks
-  hang on the last band's tap, whose tree reaches them from less than 20 um
-  away. The four-channel strip is 42 rows, and placement leaves it few or no
-  core registers (none in the trial layouts), while its tap would load the
-  split with the longest leg. The three-channel strip and pin group hold 738
-  sinks and keep their tap.
+Every clock buffer, delay buffer and clock gate of the four-channel tree is
+SLVT, and the tree builder may take no other class while it builds the trees.
+Left to itself it balanced the gated trees against the tap trees by swapping
+their LVT buffers for SLVT, and the two classes scale from SS to FF by 1.72
+and 1.63 (``BUFx12f``, 20 ps slew, 30 fF), so a gated branch balanced at SS
+came out early at FF. An all-LVT tree missed the insertion limit by 16 ps
+(x4-tree-1 run), since every branch then waited for the slower gated trees.
+SLVT clock cells are 1.6% of the block's cells.
 
-The split stands halfway along the route from the pin to the farthest tap,
-unless that point falls on a macro row. For four channels the midpoint falls in
-band 1's row, and the split stands just north of it at (90.6, 219.3) um,
-156 um of wire from the pin and 192 um from band 3's tap. The trunk stays on
-M6 and M7 at 0.16 um width and double spacing, and the macro clock gates stay
-in their bank channels, as in 1.1.
+The balancing step of the Clock tree section then runs with three additions.
+Its window is 16 ps on the placement estimate. A delay in front of a leaf is
+sized for the leaf's registers and bounded by the aims of the SRAM clock gates
+below it, so that it cannot carry their pins past their aims. Every estimated
+arrival below a tap or clock gate is moved by that cell's correction in the
+table ``flow/clock_offsets_x4.tsv``, which ``make x4-clock-offsets`` writes
+from the clock check of a routed layout and its sign-off parasitics: the
+average, over SS and FF with FF scaled to SS, of how much later the cell's
+registers arrive on the extraction than on the estimate, against the tree as a
+whole. The committed table comes from the x4-tree-3 layout, 80 corrections of
+3.0 ps RMS.
 
 The aim is at most 360 ps of insertion at SS, on the rising edge at which
-every register and macro is clocked, and a window under 60 ps at SS and FF over
-the flip-flops and all 64 SRAM clock pins together. Sign-off's extraction put
-band 0's trees about 30 ps earlier against band 3's than the placed estimate
-did, so the four-channel settings balance to a window of 16 ps on that
-estimate, not 36 ps (``BALANCE_WINDOW_PS``). The routed layout then has
-353.3 ps of insertion and a window of 55.0 ps at SS and 59.3 ps at FF
-(x4-signoff run).
+every register and macro is clocked, a window of at most 50 ps at SS and FF
+over the flip-flops and all 64 SRAM clock pins together, 10 ps inside the
+specification's 60 ps for later changes, and port registers within 30 ps of
+the mean. The routed layout has 334.5 ps of insertion, a window of 29.9 ps at
+SS and 21.6 ps at FF, and port registers within 14.3 ps at SS and 8.3 ps at FF
+(x4-tree-4 run).
 
 Power grid
 ----------

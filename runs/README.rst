@@ -29,11 +29,18 @@ x4-signoff (window 36)      sign-off     +31.7     0         +7.4      n/a      
 x4-signoff (window 24)      sign-off     +26.5     0         +7.8      n/a       0      29,062
 x4-signoff (port moves)     sign-off     +26.8     0         +6.0      n/a       0      28,925
 x4-signoff                  sign-off     +26.9     0         +5.4      159       0      28,981
+x4-tree-1                   route        n/a       n/a       n/a       136       0      28,351
+x4-tree-2                   route        +30.0     0         +2.1      143       0      28,760
+x4-tree-3                   route        n/a       n/a       n/a       131       0      28,868
+x4-tree-4                   route        +31.0     0         +10.0     159       0      28,958
 ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
-The four-channel rows are in the record ``x4-signoff.rst``. Its trial rows
-were timed by the sign-off command's parasitics and slack checks alone, and
-their overflow was not kept.
+The first four-channel rows are in the record ``x4-signoff.rst``. Its trial
+rows were timed by the sign-off command's parasitics and slack checks alone,
+and their overflow was not kept. The ``x4-tree`` rows are in
+``x4-tree-balance.rst``. Each was extracted by the sign-off command's
+parasitics check and judged with the project's clock check, and two of them
+were timed by its slack check too. Their overflow is the last global route's.
 
 The picture ``placed.png`` is made from the placed layout by ``make picture``,
 and ``routed.png`` the same way from the final layout's picture.
