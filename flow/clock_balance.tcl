@@ -355,6 +355,23 @@ if {[info exists ::env(CLOCK_OFFSETS)]} {
         set branch_offset([lindex $fields 0]) [lindex $fields 1]
     }
     close $table
+
+    # Stop on a table of another netlist
+    # Every tap and clock gate must have its line and every line its cell, so that a gate added, renamed or
+    # removed since the table was drawn stops the step instead of balancing on nothing.
+    set block [ord::get_db_block]
+    foreach name [array names branch_offset] {
+        if {[$block findInst $name] eq "NULL"} {
+            error "balance: $::env(CLOCK_OFFSETS) names $name, which this netlist lacks"
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {([string match ICG* [[$inst getMaster] getName]] || [string match clk_trunk_*_buf $name])
+            && ![info exists branch_offset($name)]} {
+            error "balance: $::env(CLOCK_OFFSETS) has no correction for $name"
+        }
+    }
     puts "balance: [array size branch_offset] branch corrections from $::env(CLOCK_OFFSETS)"
 }
 
@@ -410,8 +427,14 @@ foreach inst $movable_cells {
     }
     if {($clock_low([$child getName]) + $clock_high([$child getName])) / 2.0 < $aim + 4.0} continue
     set from [[[lindex [clock_pins $inst] 0] getNet] getName]
+    set from_offset [net_offset [[lindex [clock_pins $inst] 0] getNet]]
     set best [hang_earlier $inst $aim $window_end $all_pins]
     if {$best ne ""} {
+        # Keep the gate's own part of its correction and give it the new net's part
+        if {[info exists branch_offset([$inst getName])]} {
+            set branch_offset([$inst getName]) [expr {$branch_offset([$inst getName]) - $from_offset
+                + [net_offset [[lindex [clock_pins $inst] 0] getNet]]}]
+        }
         set line "%s %s from %s, was on %s with sinks %.1f to %.1f ps, now %.1f ps in the middle, aim %.1f ps"
         set how [expr {[lindex $best 2] ? "fed" : "hung"}]
         puts $report [format $line [$inst getName] $how [[lindex $best 0] getName] $from $clock_low([$child getName]) \
