@@ -596,3 +596,81 @@ and what the rebuilt layout shows:
      - Not changed. The goal stays on the workload, and the record and the
        README give the steady-traffic figure beside it.
      - Sign-off ``power``, steady-traffic probe
+
+The changed Four-channel Clock trunk section was then reviewed against the
+requirements alone, by a review that had no part in the change and read
+nothing else of the design. Its findings and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-48
+     - medium
+     - The plan aimed at 30 ps of port-register skew and a 50 ps window, while
+       the Timing budgets take s = 20 ps and w = 36 ps. A last register 30 ps
+       late leaves 18 ps for the derate, against about 27 ps, and a 50 ps
+       window leaves 425 ps between taps against the 438 ps budget.
+     - The aims are now 20 ps and 36 ps at SS and FF, the budgets' own
+       figures. The layout has 14.3 and 8.3 ps, and 29.9 and 21.6 ps.
+     - Clock check, sign-off ``clocks``
+   * - DR-49
+     - medium
+     - The plan did not say whether a register below a gate under a tap takes
+       both cells' corrections, which would count the tap's error twice.
+     - Only the nearest tap or gate above a register applies, as the step
+       does, and the section says so.
+     - None
+   * - DR-50
+     - medium
+     - Nothing caught a table that no longer fits: a gate renamed or removed
+       would silently take 0, a moved gate would keep a correction that
+       includes its old net, and one averaged figure serves both corners.
+     - The step stops on a cell the netlist lacks or a tap or gate without a
+       line, seen to fail on both. A moved gate keeps its own part and takes
+       its new net's part. The table keeps each corner's figure, and the
+       section names the FF scale (1.417). Drawn again from x4-tree-4 the
+       table moves by 1.6 ps RMS, not under 1 ps, and was not applied again.
+     - Balancing step
+   * - DR-51
+     - low
+     - The insertion estimate did not add up (the stages gave 129 ps, the
+       text 134 ps), and the first trunk's last wire row was scaled linearly
+       where the method is the square law (63 ps, not 40 ps).
+     - The section gives the estimate stage by stage against the measured
+       stages, and says how the first trunk's row was scaled and what was
+       measured on it (37 ps).
+     - None
+   * - DR-52
+     - low
+     - The matched trunk has no equal leg for a strip tap, and the plan gave
+       no sink count for the strip.
+     - The trunk script stops on a tap count that is not a power of two. The
+       strip held no ``clk_core`` sink directly in x4-tree-4.
+     - Flow (trunk script)
+   * - DR-53
+     - low
+     - The plan said an SLVT gated branch balanced at SS came out early at
+       FF, but by its own ratios (1.63 against 1.72) it arrives late.
+     - Corrected: it arrives late at FF, where hold is judged, as the
+       capture registers of release 1.1's worst path did.
+     - None
+   * - DR-54
+     - low
+     - The SRAM bound on a leaf's delay had no rule for a leaf that it keeps
+       early.
+     - The leaf stays early, and the clock check judges the window, 29.9 ps
+       in x4-tree-4. The step does not log the leaves that the bound held.
+     - Clock check
+   * - DR-55
+     - low
+     - The leg table put the pin buffer at x = 1.1 um, outside the rows,
+       which start at 2.16 um.
+     - The table gives the cells' positions after legalisation, the pin
+       buffer at (2.3, 287.0) um.
+     - None

@@ -1209,76 +1209,95 @@ drives the taps of those two bands. The taps stay in the middle of each band's
 logic area. Every tap is thus four buffers and the same length of wire on the
 same layers from the pin, so the taps arrive together at every corner. The
 spine stands as far east as the macro rows allow while the leg from the pin
-stays under 200 um and takes no repeater:
+stays under 200 um and takes no repeater. The positions below are the cells'
+after legalisation:
 
 ==================================  ==========================  ============
 Leg                                 From, to (um)               Length (um)
 ==================================  ==========================  ============
-Pin buffer to split                 (1.1, 287.0) to (44.7,      199
-                                    131.6)
-Split to each sub-split             to (44.7, 200.6) and        69
-                                    (44.7, 62.5)
-Sub-split to each tap               to (90.1, 235.2 / 166.1 /   80
+Pin buffer to split                 (2.3, 287.0) to (44.7,      198
+                                    131.8)
+Split to each sub-split             to (44.6, 200.9) and        69
+                                    (44.2, 63.5)
+Sub-split to each tap               to (90.1, 235.2 / 166.1 /   80 to 82
                                     97.2 / 27.8)
 ==================================  ==========================  ============
 
-Its delay was estimated before it was built, by the method of the table
-below, from the stage delays of the first four-channel trunk (x4-signoff
-run): the pin buffer 24 ps, the 199 um leg about 34 ps, each split about
-30 ps with 5 to 6 ps of wire after it, about 134 ps to a tap input, 12 ps
-more than the first trunk's farthest tap, so about 365 ps of insertion. The
-first trunk was estimated from release 1.1's routed trunk at SS (sign-off
-extraction), with wire delay taken as growing with the square of the length:
+The matched trunk needs a power of two taps, and the trunk script stops on any
+other count. The strip's rule gives it none here: the four-channel strip held
+no ``clk_core`` sink directly in x4-tree-4, against the rule's 100.
 
-==========================================  ==============  ==============
-Stage                                       1.1, three      Four channels,
-                                            channels        first trunk
-==========================================  ==============  ==============
-Pin buffer output                           28.9 ps         29 ps
-Pin to split, wire                          154 um, 19.8    156 um, 21
-Split buffer, all legs                      348 um, 36.6    383 um, 40
-Split to farthest band tap, wire            121 um, 25.0    192 um, 40
-Farthest band tap input                     110.3 ps        130 ps
-Insertion, every sink                       331.9 ps        about 357 ps
-==========================================  ==============  ==============
+The delay was estimated before the trunk was built, stage by stage against
+the first trunk's estimate (the table below), with each ``BUFx16f`` stage
+taken at about 30 ps for a load of under 200 um of trunk, the pin buffer at
+31 ps and wire delay as the square of the length from 1.1's 154 um and
+19.8 ps. That gives about 132 ps to a tap input, against 130 ps estimated for
+the first trunk's farthest tap, so about the first trunk's insertion, near
+355 ps. The measured figures are from the x4-tree-4 layout at SS (sign-off
+extraction, late arrivals). The first trunk's last wire row was scaled
+linearly, and by the square law it would have been 63 ps, while 37 ps was
+measured on it, so the square law overstates a wide trunk's long legs:
+
+==========================================  ============  ============  ============
+Stage                                       1.1, three    Four, first   Four, matched
+                                            channels      trunk         trunk, estimate
+                                                          (estimate)    / measured
+==========================================  ============  ============  ============
+Pin buffer output                           28.9 ps       29 ps         31 / 26.0
+Pin to split, wire                          154 um, 19.8  156 um, 21    198 um, 30 / 30.7
+Split buffer                                36.6          40            30 / 32.6
+Split to tap or sub-split, wire             121 um, 25.0  192 um, 40    69 um, 5 / 8.2
+Sub-split buffer                                                        30 / 24.4
+Sub-split to tap, wire                                                  80 um, 6 / 13.6
+Tap input, farthest                         110.3 ps      130 ps        132 / 137.6
+Insertion, every sink                       331.9 ps      about 357     about 355 / 334.5
+==========================================  ============  ============  ============
 
 Two rules of the Clock tree section serve both configurations. A repeater
 stands every 200 um of wire at most, because a ``BUFx16f`` stage costs more at
 SS than the wire it saves. A strip with fewer than 100 ``clk_core`` sinks gets
 no tap, and its sinks hang on the last band's tap, whose tree reaches them from
-less than 20 um away. The four-channel strip is 42 rows, and placement leaves
-it few or no core registers. The three-channel strip and pin group hold 738
-sinks and keep their tap. The trunk stays on M6 and M7 at 0.16 um width and
-double spacing, and the macro clock gates stay in their bank channels.
+less than 20 um away. The three-channel strip and pin group hold 738 sinks and
+keep their tap. The trunk stays on M6 and M7 at 0.16 um width and double
+spacing, and the macro clock gates stay in their bank channels.
 
 Every clock buffer, delay buffer and clock gate of the four-channel tree is
 SLVT, and the tree builder may take no other class while it builds the trees.
 Left to itself it balanced the gated trees against the tap trees by swapping
-their LVT buffers for SLVT, and the two classes scale from SS to FF by 1.72
-and 1.63 (``BUFx12f``, 20 ps slew, 30 fF), so a gated branch balanced at SS
-came out early at FF. An all-LVT tree missed the insertion limit by 16 ps
-(x4-tree-1 run), since every branch then waited for the slower gated trees.
-SLVT clock cells are 1.6% of the block's cells.
+their LVT buffers for SLVT. The two classes scale from SS to FF by 1.63 and
+1.72 (``BUFx12f``, 20 ps slew, 30 fF), so an SLVT gated branch balanced at SS
+against LVT trees arrives late at FF, where hold is judged, as the capture
+registers of release 1.1's worst path did. An all-LVT tree missed the
+insertion limit by 16 ps (x4-tree-1 run), since every branch then waited for
+the slower gated trees. SLVT clock cells are 1.6% of the block's cells.
 
-The balancing step of the Clock tree section then runs with three additions.
-Its window is 16 ps on the placement estimate. A delay in front of a leaf is
-sized for the leaf's registers and bounded by the aims of the SRAM clock gates
-below it, so that it cannot carry their pins past their aims. Every estimated
-arrival below a tap or clock gate is moved by that cell's correction in the
-table ``flow/clock_offsets_x4.tsv``, which ``make x4-clock-offsets`` writes
-from the clock check of a routed layout and its sign-off parasitics: the
-average, over SS and FF with FF scaled to SS, of how much later the cell's
-registers arrive on the extraction than on the estimate, against the tree as a
-whole. The committed table comes from the x4-tree-3 layout, 80 corrections of
-3.0 ps RMS.
+The balancing step of the Clock tree section then runs with three additions:
+
+* Its window is 16 ps on the placement estimate.
+* A delay in front of a leaf is sized for the leaf's registers and bounded by
+  the aims of the SRAM clock gates below it, so that it cannot carry their
+  pins past their aims. Where the bound keeps the registers early, they stay
+  early, and the clock check judges the result.
+* Every estimated arrival is moved by the correction of the nearest tap or
+  clock gate above it, from the table ``flow/clock_offsets_x4.tsv``. A
+  correction is how much later that cell's registers arrive on sign-off's
+  extraction than on the estimate, against the tree as a whole, averaged over
+  SS and FF with FF scaled by the ratio of the mean arrivals (1.417). The
+  table also keeps each corner's figure. ``make x4-clock-offsets`` writes it
+  from the clock check of a routed layout and its sign-off parasitics. The
+  step stops when the table names a cell that the netlist lacks or lacks a
+  tap or gate, and a gate that the step moves keeps its own part of the
+  correction and takes its new net's part. The committed table comes from the
+  x4-tree-3 layout, 80 corrections of 3.0 ps RMS, and drawn again from
+  x4-tree-4 it moves by 1.6 ps RMS.
 
 The aim is at most 360 ps of insertion at SS, on the rising edge at which
-every register and macro is clocked, a window of at most 50 ps at SS and FF
-over the flip-flops and all 64 SRAM clock pins together, 10 ps inside the
-specification's 60 ps for later changes, and port registers within 30 ps of
-the mean. The routed layout has 334.5 ps of insertion, a window of 29.9 ps at
-SS and 21.6 ps at FF, and port registers within 14.3 ps at SS and 8.3 ps at FF
-(x4-tree-4 run).
+every register and macro is clocked, a window of at most 36 ps at SS and FF
+over the flip-flops and all 64 SRAM clock pins together, as the Timing budgets
+take it, and port registers within 20 ps of the mean, the budgets' s. The
+routed layout has 334.5 ps of insertion, a window of 29.9 ps at SS and 21.6 ps
+at FF, and port registers within 14.3 ps at SS and 8.3 ps at FF (x4-tree-4
+run).
 
 Power grid
 ----------

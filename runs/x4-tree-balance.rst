@@ -46,7 +46,8 @@ trees: a session that repeats the hook on the placed database had 1,212 LVT
 and 112 SLVT clock buffers after the hook and 281 LVT and 1,318 SLVT after
 that call. By the kit's Liberty (20 ps input slew, 30 fF load) a BUFx12f takes
 32.6 ps at SS and 19.0 ps at FF in LVT and 27.3 and 16.7 ps in SLVT, ratios
-of 1.72 and 1.63, so a gated branch balanced at SS runs early at FF.
+of 1.72 and 1.63, so an SLVT gated branch balanced at SS against LVT trees
+arrives late at FF.
 
 Balance on one estimate at one corner. The balancing step measures the
 placement estimate at SS only, and no step measured the tree on extracted
@@ -76,9 +77,11 @@ Taps                (90.1, 235.2 / 166.1  the band's leaf trees
 ==================  ====================  ==========================
 
 Every tap is four buffers from the pin. The insertion was estimated before the
-first build with the method of the specification's Clock trunk table, from the
-x4-signoff trunk's stage delays: about 134 ps to a tap input, 12 ps more than
-the old farthest tap, and so about 365 ps of insertion, with margin on 380 ps.
+first build with the method of the specification's Clock trunk table: about
+132 ps to a tap input against 130 ps estimated for the old farthest tap, and
+so about the old insertion, near 355 ps, with margin on 380 ps. The
+specification gives the estimate stage by stage against x4-tree-4's measured
+stages.
 Along the spine the global router sees a fifth of M7's tracks, so that other
 nets leave them to the trunk.
 
@@ -106,10 +109,12 @@ tap and gate, how much later its registers arrive on the extraction than on
 the estimate against the tree as a whole, the average of the two corners. The
 table ``flow/clock_offsets_x4.tsv`` was generated from the x4-tree-3 layout and
 its sign-off parasitics: 80 corrections, 3.0 ps RMS, the largest -7.1 ps (slice
-2's bank 0 write gate). The balancing step moves every estimated arrival below
-a listed cell by that cell's correction. The script stops on records of another
-corner or layout, and was seen to do so with the SS and FF records swapped and
-with a record cut short. Regenerated from x4-tree-4, the table differs from the
+2's bank 0 write gate). The balancing step moves every estimated arrival by
+the correction of the nearest tap or gate above it, and stops on a table that
+names a cell the netlist lacks or lacks a tap or gate (seen to fail on a
+table with an extra line and on one with a gate's line removed). The script
+stops on records of another corner or layout, and was seen to do so with the
+SS and FF records swapped and with a record cut short. Regenerated from x4-tree-4, the table differs from the
 committed one by 1.6 ps RMS, so the corrections are a stable property of the
 estimate and not of one layout.
 
