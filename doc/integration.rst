@@ -289,21 +289,22 @@ Pins                                   the same order, pitch and layers. Each
                                        ``views/x4/`` gives every position.
                                        No pin group is left for an absent
                                        tributary
-``clk_core`` insertion in the model    287.8 to 336.7 ps at SS, 214.6 to
-(zero slew, rising edge)               251.4 ps at TT, 169.4 to 209.8 ps at
-                                       FF. Take 312.2 ps at SS and 189.6 ps
+``clk_core`` insertion in the model    275.0 to 315.5 ps at SS, 216.1 to
+(zero slew, rising edge)               245.2 ps at TT, 183.5 to 209.9 ps at
+                                       FF. Take 295.2 ps at SS and 196.7 ps
                                        at FF as the register arrival
-``clk_reg`` insertion in the model     41.6 to 45.7 ps at SS, 26.1 to
-                                       28.6 ps at FF
-Power at SS on the workload            211.9 mW on the workload, of which the
+``clk_reg`` insertion in the model     34.0 to 37.4 ps at SS, 23.1 to
+                                       25.2 ps at FF
+Power at SS on the workload            214.0 mW on the workload, of which the
                                        32 macros take 144.2 mW (an estimate)
-Own static IR drop                     1.02% on VDD and 1.09% on VSS at
-                                       211.9 mW
+Own static IR drop                     1.37% on VDD and 1.23% on VSS at
+                                       214.0 mW
 =====================================  ======================================
 
 The block's share of the chip's IR-drop budget should be taken as 1.5%
 of VDD on each rail, which leaves room for the steady traffic's higher power.
-The figures come from the four-channel sign-off run (x4-signoff).
+The figures come from the four-channel sign-off run with the matched trunk
+(x4-signoff-2).
 
 
 Fixed and provisional items

@@ -33,6 +33,7 @@ x4-tree-1                   route        n/a       n/a       n/a       136      
 x4-tree-2                   route        +30.0     0         +2.1      143       0      28,760
 x4-tree-3                   route        n/a       n/a       n/a       131       0      28,868
 x4-tree-4                   route        +31.0     0         +10.0     159       0      28,958
+x4-signoff-2                sign-off     +31.0     0         +10.0     159       0      28,958
 ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 The first four-channel rows are in the record ``x4-signoff.rst``. Its trial
@@ -41,6 +42,7 @@ and their overflow was not kept. The ``x4-tree`` rows are in
 ``x4-tree-balance.rst``. Each was extracted by the sign-off command's
 parasitics check and judged with the project's clock check, and two of them
 were timed by its slack check too. Their overflow is the last global route's.
+The whole sign-off of that layout is ``x4-signoff-2.rst``.
 
 The picture ``placed.png`` is made from the placed layout by ``make picture``,
 and ``routed.png`` the same way from the final layout's picture.
