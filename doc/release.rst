@@ -2,6 +2,74 @@
 Dinant-DMP releases
 ===================
 
+Release 2.0
+===========
+
+Release 2.0 of Dinant-DMP is commit 6acdd84. It is the four-channel
+derivative, ``dinant_dmp_x4``: the same RTL and interface with all four
+tributaries built (``DINANT_DMP_CHANNELS`` = 4, 32 register-file macros), on
+its own outline of 181.170 x 289.980 um, so that one analyzer instance checks
+all four tributaries at once. It is a separate hard block. Release 1.1 stays
+the three-channel block, and its layout is unchanged.
+
+Contents
+--------
+
+========================  ====================================================
+Item                      Where
+========================  ====================================================
+RTL, testbench,           as in release 1.0, with ``design_x4.json`` and
+constraints, scripts      ``flow/config_x4.mk`` for this configuration
+Sign-off configuration    ``signoff/dinant_dmp_x4.toml``
+Abstract, timing models,  ``views/x4/`` (LEF, Liberty at SS, TT and FF, SDC,
+SDC and pin table         pin table)
+Clock report              ``runs/x4_clock_report.txt``
+Integration notes         the integration notes' Four-channel derivative
+                          section
+GDS, netlist and SPEF     built by ``make x4-views`` into ``build/x4/views``
+========================  ====================================================
+
+Against release 1.1
+-------------------
+
+==================================  ====================  ====================
+Figure (SS unless named)            Release 1.1           Release 2.0
+==================================  ====================  ====================
+Channels, macros                    3, 24                 4, 32
+Die                                 158.922 x 254.340 um  181.170 x 289.980 um
+Power on the workload               163.6 mW              214.0 mW
+IR drop VDD / VSS                   0.97% / 1.14%         1.37% / 1.23%
+Setup                               +18.9 ps              +31.0 ps
+Hold, FF                            +7.9 ps               +10.0 ps
+Clock window, SS / FF               49.1 / 43.6 ps        29.9 / 21.6 ps
+Port-register skew                  23.0 ps               14.3 ps
+Insertion, latest sink              331.9 ps              334.5 ps
+==================================  ====================  ====================
+
+* The clock trunk below its first split has four legs of equal length to the
+  band taps, and every clock buffer and gate is SLVT (the specification's
+  Four-channel derivative section).
+* The ports, registers, pin order and cycle timing are those of release 1.1.
+  Each tributary's pins are centred in its band of 68.58 um, and the pin table
+  gives every position.
+
+Sign-off
+--------
+
+A clean checkout of commit 6acdd84 with an empty build folder passed ``make
+x4-signoff`` in 2,709 s, and the release run of the sign-off command then
+gave ``SIGNOFF PASS`` with 31 checks passed, nothing open and each of the
+seven planted faults caught. A first release run had stopped four fault runs
+before they simulated, on a full disk. The run record is
+``runs/release-2.0.rst``.
+
+Known limitations
+-----------------
+
+* The power over the steady traffic alone was 281.8 mW on the first
+  four-channel layout, above the 230 mW judged on the whole workload.
+* The limitations of release 1.1 hold otherwise.
+
 Release 1.1
 ===========
 

@@ -34,6 +34,7 @@ x4-tree-2                   route        +30.0     0         +2.1      143      
 x4-tree-3                   route        n/a       n/a       n/a       131       0      28,868
 x4-tree-4                   route        +31.0     0         +10.0     159       0      28,958
 x4-signoff-2                sign-off     +31.0     0         +10.0     159       0      28,958
+release-2.0                 release      +31.0     0         +10.0     159       0      28,958
 ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 The first four-channel rows are in the record ``x4-signoff.rst``. Its trial
