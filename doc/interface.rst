@@ -217,7 +217,8 @@ Global registers
 ========  ==========  ======  ===============  =================================
 Address   Name        Access  Reset            Content
 ========  ==========  ======  ===============  =================================
-0x0000    ID          RO      0x444D_5001      design identifier and version
+0x0000    ID          RO      0x444D_5001      design identifier and version,
+                                               0x444D_5002 from release 2.1
 0x0001    CHANNELS    RO      NUM_CHANNELS     number of channels built
 0x0002    SCRATCH     RW      0x0000_0000      32 bits for your own use
 ========  ==========  ======  ===============  =================================
@@ -238,12 +239,18 @@ Offset    Name        Access  Reset            Content
 0x004     CM_CFG      RW      0x0000_0008      Cm step limit
 0x005     OCC_LIMIT   RW      0x0000_01F4      store occupancy limit
 0x006     STATUS      RO      0x0000_0000      lock, framing and enable state
+0x007     EVENTS      RW1C    0x0000_0000      sticky event bits, from release
+                                               2.1 of the four-channel
+                                               derivative
 0x020+2n  counter n   RW      0x0000_0000      bits 31:0 of counter ``n``
 0x021+2n  counter n   RW      0x0000_0000      bits 47:32 of counter ``n``
 ========  ==========  ======  ===============  =================================
 
 The counters ``n`` = 0 to 13 and what each counts are listed in the
-specification, so the counters occupy offsets 0x020 to 0x03B.
+specification, so the counters occupy offsets 0x020 to 0x03B. EVENTS exists
+in release 2.1 of the four-channel derivative only. In the three-channel block
+and in release 2.0 offset 0x007 is unmapped, and ID reads 0x444D_5001 there,
+so that your software can tell the two apart.
 
 Fields
 ------
@@ -318,6 +325,12 @@ Fields
      - ENABLED
      - 0
      - the data path runs (ENABLE is 1 and its reset sequence has ended)
+   * - EVENTS
+     - 7:0
+     - FLAG, HEADER, TYPE, SEQ, FCS, GMP, LOCK, STORE
+     - 0
+     - bit ``k`` is set in the cycle after the slice raises ``tx_event`` bit
+       ``k`` and stays set until you write 1 to it. Writing 0 leaves it
 
 A field of LOCK_CFG or HUNT_CFG written as 0 acts as 1, and an OCC_LIMIT below 8
 acts as 8. Reads return the value written. A write to FILL, LOCK_CFG, HUNT_CFG,
@@ -326,6 +339,18 @@ while traffic runs underflows the store, and lowering it is seamless.
 
 After a core reset STATUS is 0 until ENABLED rises, a few cycles after the reset
 ends, since ENABLE resets to 1. LOCKED is 0 while the slice is disabled.
+
+EVENTS
+------
+
+EVENTS keeps each ``tx_event`` pulse of its slice until your software has seen
+it, so that you can poll one register a channel instead of its counters. Read
+it, then write the value read back to clear exactly the bits that you saw. A
+pulse that comes in the cycle of that write sets its bit again, so no event is
+lost. A core reset clears EVENTS, a register reset alone leaves it, and
+CTRL.CLEAR clears the counters only. A disabled slice raises no event, so its
+bits keep their value while it is disabled. The order of the bits and the
+events behind them are given in the specification.
 
 Counters
 --------
@@ -357,7 +382,8 @@ of the core domain that has a reset returns to its reset value:
 * configuration registers and SCRATCH to the values above,
 * counters and holding registers to 0,
 * every slice out of frame, its store restarted and its aligner hunting,
-* ``tx_valid``, ``tx_data`` and ``tx_event`` at 0, and STATUS at 0.
+* ``tx_valid``, ``tx_data`` and ``tx_event`` at 0, and STATUS at 0,
+* EVENTS at 0 (release 2.1 of the four-channel derivative).
 
 The framer inputs are ignored. The register side keeps running, and its
 accesses wait for the core to leave reset.
@@ -366,8 +392,8 @@ Register reset alone
 --------------------
 
 While ``rst_reg_n`` is low the register side is idle, with ``reg_ack`` and
-``reg_rdata`` at 0, and ``reg_req`` is ignored. Traffic, configuration and
-counters continue. A request still high when the reset ends is served then, and
+``reg_rdata`` at 0, and ``reg_req`` is ignored. Traffic, configuration,
+counters and EVENTS continue. A request still high when the reset ends is served then, and
 an access started in the first ``clk_reg`` cycle after the reset ends is served
 normally.
 
@@ -423,6 +449,13 @@ counter or store row, and where the order is free.
      - Takes effect at once
    * - A write to a slice's registers while it is disabled or changing state
      - Performed, and the values are kept
+   * - A write of 1 to an EVENTS bit in the cycle in which its event is
+       raised (release 2.1)
+     - The set wins and the bit reads 1 afterwards
+   * - A core reset and an event in one cycle (release 2.1)
+     - The reset wins and EVENTS reads 0 afterwards
+   * - CTRL.CLEAR and EVENTS (release 2.1)
+     - CLEAR leaves EVENTS, and a write to EVENTS leaves the counters
    * - Accesses from the port and traffic on several channels
      - Independent. The order of events between channels is free
 

@@ -1355,3 +1355,98 @@ fixed at RTL freeze. The power, the IR drop and the cell shares above are
 those of the routed layout of the gated-macro-clocks run, unless a figure
 names release 1.0. Every figure that rests on the kit's typical-only macro
 view (macro timing, macro power) remains an estimate.
+
+
+Sticky events (release 2.1)
+===========================
+
+Release 2.1 of the four-channel derivative adds an EVENTS register to every
+channel and moves ID to 0x444D_5002, so that the analyzer's software can tell
+whether anything happened between two polls without reading fourteen counters
+a channel. The three-channel block and release 2.0 keep the register map of
+the interface document without EVENTS. The change is made as an ECO on the
+routed database of release 2.0, whose RTL and scripts stay as they are.
+
+Function
+--------
+
+EVENTS is at channel offset 0x007 and has one bit for each bit of
+``tx_event``, in the same order (FLAG to STORE). Bits 31:8 read 0. With
+``tx_event`` the slice's output register and ``clear`` the bits written as 1,
+each bit follows:
+
+====================================  ========================================
+Condition at the edge                 EVENTS bit after the edge
+====================================  ========================================
+core reset of the slice               0
+``tx_event`` bit 1                    1, also when the same edge clears it
+write of 1 to the bit at 0x007        0
+otherwise                             unchanged
+====================================  ========================================
+
+A bit therefore reads 1 from the cycle after its ``tx_event`` pulse until a
+write of 1 clears it, and one pulse is never lost to a clear in the same
+cycle. A write of 0 leaves the bit. The core reset is the slice's own copy of
+the stretched core reset, the one that clears its counters. A register reset
+alone does not reach the core and leaves EVENTS. CTRL.CLEAR clears the
+counters only. A disabled slice raises no event, so its bits hold until you
+clear them or the core is reset. A read returns the value at the cycle in
+which the request passes the slice's register node.
+
+Cells
+-----
+
+The estimate was made from the function before the patch was written, with
+the kit's two- and three-input gates, in cells of the routed layout:
+
+==================================  =====  ===================================
+Part                                Cells  Basis
+==================================  =====  ===================================
+EVENTS flip-flops                   32     8 a channel, scan flip-flops
+Set, clear and reset logic          64     about 2 gates a bit
+Offset 0x007 decode, read and       24     about 6 a channel
+write selects
+Read path                           32     one AND-OR gate on the D input of
+                                           each of bits 7:0 of the slice's
+                                           read-data register
+ID bits 1:0                         8      address-0 decode and one gate a bit
+Hold and repair buffers             40     about one for each new scan hop
+                                           and short path
+Total                               200
+==================================  =====  ===================================
+
+The ECO's sign-off takes 1.5 times the total, 300 cells, as its bound on the
+cells added.
+
+ECO plan
+--------
+
+The ECO starts from release 2.0's routed database before fill, and changes it
+by script only:
+
+#. The patched RTL is synthesized as the reference for sign-off's equivalence
+   checks. The logic that the layout needs is written as a small patch netlist
+   over the registers that the function reads: ``tx_event``, the slice's
+   registered request and its core reset, and the D inputs of the read-data
+   bits. It is synthesized with the same library and cell restrictions.
+#. Its cells are added to the routed database, connected by register name,
+   with every existing cell left where it is and no existing cell removed.
+   Each new cell is placed at the centre of the pins that it connects to and
+   then legalized into free sites, with every start cell fixed.
+#. Each EVENTS flip-flop takes the clock net of the ``tx_event`` flip-flop
+   that sets it, found by query, and the scan enable of that flip-flop. The
+   eight flip-flops of a channel are stitched into the chain of the nearest
+   existing flip-flop of that channel's register node, after it, so that one
+   chain a channel grows by 8 and the 32 chains stay.
+#. Only the new and changed nets are routed. Hold is repaired only on paths
+   that the new cells start or end, and only if the extracted timing shows a
+   miss.
+#. Fill is put back, and the GDS, DEF and netlist are written as for release
+   2.0.
+
+The ECO's own sign-off configuration holds the routed database of release 2.0
+as its start, with pins, pin order, outline and placement frozen, and adds
+these goals: no start cell moved or removed, at most 300 cells added, setup
+at SS at least +20 ps and hold at FF at least +5 ps in both modes, port skew
+at most 20 ps, a clock window at most 36 ps at SS and FF, and insertion at most
+380 ps. The locked limits of the four-channel derivative apply unchanged.
