@@ -21,7 +21,12 @@ checks_default_goal := $(.DEFAULT_GOAL)
 # the build folder. Clock gates get no model from Liberty and come from tb/models with the register file.
 CHECKS_MODELS := $(CHECKS_DIR)/models/cells.v
 CHECKS_MODEL_LIBS = $(foreach flavour,LVT SLVT RVT,$(sort $(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(flavour)_TT_nldm_2*.lib*)))
-CHECKS_SIM_MODELS = $(CHECKS_MODELS) $(sort $(wildcard tb/models/ICG*_ASAP7_75t_L.v)) tb/models/fakeregfile_128x64.v
+# The routed tree's clock gates are SLVT, whose models are the LVT ones under the SLVT names.
+CHECKS_ICG_SLVT = $(patsubst tb/models/%_L.v,$(CHECKS_DIR)/models/%_SL.v,$(sort $(wildcard tb/models/ICG*_ASAP7_75t_L.v)))
+CHECKS_SIM_MODELS = $(CHECKS_MODELS) $(sort $(wildcard tb/models/ICG*_ASAP7_75t_L.v)) $(CHECKS_ICG_SLVT) tb/models/fakeregfile_128x64.v
+$(CHECKS_DIR)/models/%_SL.v: tb/models/%_L.v
+	@mkdir -p $(@D)
+	sed 's/\b\(ICGx[0-9]*_ASAP7_75t\)_L\b/\1_SL/' $< > $@
 check-models: $(CHECKS_MODELS)
 $(CHECKS_MODELS):
 	@mkdir -p $(@D)
@@ -40,7 +45,7 @@ SCAN_DIR := $(CHECKS_DIR)/scan
 # Set CHECKS_SCAN_NETLIST to check a netlist file instead of the placed database
 CHECKS_SCAN_NETLIST ?=
 SCAN_NETLIST = $(or $(CHECKS_SCAN_NETLIST),$(SCAN_DIR)/placed.v)
-scan-shift: $(CHECKS_MODELS)
+scan-shift: $(CHECKS_MODELS) $(CHECKS_ICG_SLVT)
 	@mkdir -p $(SCAN_DIR)
 	@rm -f $(SCAN_DIR)/placed.v $(SCAN_DIR)/trace.txt $(SCAN_DIR)/sim.log
 ifeq ($(CHECKS_SCAN_NETLIST),)
@@ -65,14 +70,15 @@ endif
 
 # X check of the synthesized netlist from power-up
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
-x-check: $(CHECKS_MODELS)
+CHECKS_XCHECK_BENCH ?= tests/xcheck/x_check_tb.sv
+x-check: $(CHECKS_MODELS) $(CHECKS_ICG_SLVT)
 	@mkdir -p $(XCHECK_DIR)
 	@rm -f $(XCHECK_DIR)/sim.log
 	@python3 scripts/x_check.py inputs --netlist $(CHECKS_SYNTH_NETLIST) --models $(CHECKS_SIM_MODELS)
 	@echo "x check: simulating $(CHECKS_SYNTH_NETLIST) from power-up"
 	@start=$$(date +%s); status=0; \
 	poppy sim --timescale 1ns/1ps --seed $(CHECKS_SEED) --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
-		-nospecify $(CHECKS_SIM_MODELS) $(CHECKS_SYNTH_NETLIST) tests/xcheck/x_check_tb.sv --top x_check_tb \
+		-nospecify $(CHECKS_SIM_MODELS) $(CHECKS_SYNTH_NETLIST) $(CHECKS_XCHECK_BENCH) --top x_check_tb \
 		-G NUM_CHANNELS=$(CHECKS_CHANNELS) \
 		> $(XCHECK_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -E '^x_check_tb: (both|resets|idle|read|ran)' $(XCHECK_DIR)/sim.log || true; \
