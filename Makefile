@@ -22,6 +22,22 @@ PICTURE_PREFIX := runs/x4_
 CLOCK_OFFSETS_TABLE := flow/clock_offsets_x4.tsv
 # The four-channel sign-off runs on 8 cores, so that its peak memory stays within the machine's 48 GB.
 SIGNOFF_JOBS := -j 8
+else ifeq ($(VARIANT),x4_eco1)
+# Release 2.1 of the four-channel derivative: the sticky events ECO on release 2.0's routed database, with the RTL,
+# model and testbench patched in a copy under build/x4_eco1/source.
+BUILD_ROOT := build/x4_eco1
+SIGNOFF_NAME := dinant_dmp_x4_eco1
+LAYOUT_CONFIG := flow/config_x4.mk
+ECO_NAME := eco1
+ECO_SOURCE := $(BUILD_ROOT)/source
+RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/*.v)))
+RTL_DEFINES := DINANT_DMP_CHANNELS=4
+CHANNELS_BUILT := 4
+SRAM_COUNT := 32
+VIEWS_COMMITTED ?= views/x4_eco1
+PICTURE_PREFIX := runs/x4_eco1_
+CLOCK_OFFSETS_TABLE :=
+SIGNOFF_JOBS := -j 8
 else ifeq ($(VARIANT),)
 BUILD_ROOT := build
 SIGNOFF_NAME := dinant_dmp
@@ -34,7 +50,7 @@ PICTURE_PREFIX := runs/
 CLOCK_OFFSETS_TABLE :=
 SIGNOFF_JOBS :=
 else
-$(error VARIANT is empty for the three-channel block or x4 for the four-channel one, not '$(VARIANT)')
+$(error VARIANT is empty for the three-channel block, x4 for the four-channel one or x4_eco1 for its ECO, not '$(VARIANT)')
 endif
 LAYOUT_SETTINGS := $(sort flow/config.mk $(LAYOUT_CONFIG))
 
@@ -159,11 +175,14 @@ $(RESULTS)/4_cts.odb: $(BUILD)/stamps/cts
 	$(call stage_report,cts,4_cts)
 
 # Global and detailed routing with antenna repair and fill cells, restarting from the saved tree
+# An ECO's routed database comes from its own stage instead, in its eco.mk.
+ifeq ($(ECO_NAME),)
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(BUILD)/stamps/route
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ROUTE_LAYOUT_MAKE) $(call keep_results,$(CTS_RESULTS)) route
 	$(call stage_report,route,5_route)
+endif
 
 # Final report, GDS, DEF, netlist and picture, restarting from the saved routing
 ROUTE_DIR := $(BUILD_ROOT)/route
@@ -238,14 +257,18 @@ check-routed: $(FINAL_DIR)/dinant_dmp.def
 	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/dinant_dmp.def --config $(LAYOUT_SETTINGS) --final
 
 # Final timing and router violations against the pending list
+ROUTE_LOG ?= $(ORFS_DIR)/logs/asap7/dinant_dmp/base/5_2_route.log
+ROUTE_DRC_REPORT ?= $(ORFS_DIR)/reports/asap7/dinant_dmp/base/5_route_drc.rpt
 check-final: $(FINAL_DIR)/dinant_dmp.def
-	python3 scripts/check_final.py --reports $(ROUTE_DIR)/reports \
-		--route-log $(ORFS_DIR)/logs/asap7/dinant_dmp/base/5_2_route.log \
-		--drc-report $(ORFS_DIR)/reports/asap7/dinant_dmp/base/5_route_drc.rpt --pending tb/pending
+	python3 scripts/check_final.py --reports $(ROUTE_DIR)/reports --route-log $(ROUTE_LOG) \
+		--drc-report $(ROUTE_DRC_REPORT) --pending tb/pending
 
 # Flow for CI, from a clean build folder
 # Each step runs in its own make call so that its progress and failure show by name.
 CI_STEPS := synth floorplan place report early-signoff check equiv cts route final check-final check-routed equiv-final views
+ifneq ($(ECO_NAME),)
+include eco/$(ECO_NAME)/eco.mk
+endif
 ci-flow:
 	@echo "ci-flow: removing $(BUILD) and the routed reports and products"
 	rm -rf $(BUILD) $(ROUTE_DIR)/reports $(FINAL_DIR)
@@ -257,9 +280,11 @@ ci-flow:
 	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
 
 # Small layout picture for the README
+ifeq ($(ECO_NAME),)
 picture: $(PLACED_DIR)/dinant_dmp.def
 	convert $(PLACED_DIR)/dinant_dmp.png -resize 320x -colors 32 PNG8:$(PICTURE_PREFIX)placed.png
 	convert $(FINAL_DIR)/dinant_dmp.png -resize 320x -colors 32 PNG8:$(PICTURE_PREFIX)routed.png
+endif
 
 # Scan shift and reset checks on the flow's netlists
 CHECKS_RESULTS := $(RESULTS)
@@ -314,6 +339,12 @@ X4_TARGETS := flow synth place cts route final check-routed equiv-final views vi
 $(addprefix x4-,$(X4_TARGETS)):
 	$(MAKE) --no-print-directory VARIANT=x4 $(@:x4-%=%)
 
+# Release 2.1 shortcuts
+X4_ECO1_TARGETS := ci-flow eco final check-final check-routed equiv-final views views-update signoff layout-checks \
+	model-check scan-shift x-check picture sources
+$(addprefix x4-eco1-,$(X4_ECO1_TARGETS)):
+	$(MAKE) --no-print-directory VARIANT=x4_eco1 $(@:x4-eco1-%=%)
+
 # Targets of both configurations
 help:
 	@echo "Three-channel block (build/):"
@@ -327,15 +358,21 @@ help:
 	@echo "  make x4-signoff               clean build, whole sign-off of signoff/dinant_dmp_x4.toml and the own checks"
 	@echo "  make x4-views | x4-views-update"
 	@echo "  make x4-layout-checks | x4-model-check | x4-scan-shift | x4-x-check"
+	@echo "Release 2.1 of the four-channel derivative (build/x4_eco1/), the ECO on release 2.0's routed database:"
+	@echo "  make x4-eco1-ci-flow          release 2.0 checked unchanged, patched sources, ECO, final layout, checks"
+	@echo "  make x4-eco1-signoff          the same from a clean build, then signoff/dinant_dmp_x4_eco1.toml and own checks"
+	@echo "  make x4-eco1-views | x4-eco1-views-update | x4-eco1-layout-checks | x4-eco1-scan-shift"
 	@echo "CI: make ci (both configurations)"
 
 # Everything CI runs, in order
 # The sign-off command judges the RTL, the bench and its mutants; the rest are the project's own steps. The
-# four-channel derivative gets its bench on the RTL and its flow through routing with the early sign-off.
+# four-channel derivative gets its bench on the RTL and its flow through routing with the early sign-off, and its
+# release 2.1 the bench on the patched RTL and the ECO on that routed database.
 SIGNOFF_CI_DIR := build/signoff/ci
 SIGNOFF_CI_X4_DIR := build/x4/signoff/ci
+SIGNOFF_CI_ECO1_DIR := build/x4_eco1/signoff/ci
 ci:
-	mkdir -p build/signoff build/x4/signoff
+	mkdir -p build/signoff build/x4/signoff build/x4_eco1/signoff
 	@echo "ci: model self-test"
 	python3 model/selftest.py
 	@echo "ci: regenerating the test cases"
@@ -364,6 +401,13 @@ ci:
 	$(MAKE) --no-print-directory VARIANT=x4 ci-flow
 	@echo "ci: four-channel scan shift and reset checks"
 	$(MAKE) --no-print-directory VARIANT=x4 scan-shift x-check
+	@echo "ci: release 2.1 sign-off of the patched RTL and bench"
+	$(MAKE) --no-print-directory VARIANT=x4_eco1 sources
+	signoff run signoff/dinant_dmp_x4_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI_ECO1_DIR) > $(SIGNOFF_CI_ECO1_DIR).log 2>&1 \
+		|| (cat $(SIGNOFF_CI_ECO1_DIR).log; false)
+	@cat $(SIGNOFF_CI_ECO1_DIR).log
+	@echo "ci: release 2.1 ECO on the four-channel routed database"
+	$(MAKE) --no-print-directory VARIANT=x4_eco1 ci-flow
 	@echo "ci: passed"
 
 clean:

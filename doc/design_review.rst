@@ -674,3 +674,101 @@ nothing else of the design. Its findings and what was done:
      - The table gives the cells' positions after legalisation, the pin
        buffer at (2.3, 287.0) um.
      - None
+
+
+Sticky events ECO
+=================
+
+The EVENTS register, the new ID and the ECO plan of release 2.1 were reviewed
+from the requirements, the specification and the plan before the patch was
+written, by a reader who had no part in them. Layout figures in the cases are
+release 2.0's, from its release sign-off. Every case was fixed in the plan or
+the documents before the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-56
+     - high
+     - The plan clocked each new flip-flop from its ``tx_event`` flip-flop's
+       leaf but placed it at the centre of its pins, 40 to 60 um away. Slice
+       1's ``tx_event[1]`` and ``[5]`` share a four-sink leaf and are the
+       block's latest sinks, 14.3 ps after the mean at SS. Two such branches
+       add about 15 fF and 17 ps there, which gives about 31 ps of port skew
+       and a 47 ps window.
+     - Each EVENTS flip-flop is placed on its ``tx_event`` flip-flop and
+       legalized beside it, with its set logic, and is stitched into the
+       scan chain right after it on the same leaf. The long wires are data.
+     - ECO run, sign-off ``clocks``, own clock check
+   * - DR-57
+     - medium
+     - The AND-OR gate on a read-data bit's D input, placed at the centre of
+       its pins, costs its 24 to 31 ps plus about 10 um of wire on the old
+       path. Slice 0 bit 2 had +52.3 ps at SS and would keep about +18 ps,
+       under the +20 ps target.
+     - The gate is placed on the read-data flip-flop, in SLVT, with the old
+       D on its single input, so the long wire is on the new term alone.
+     - ECO run, sign-off ``slack``
+   * - DR-58
+     - medium
+     - The interface said that no event is lost. A pulse on a bit that
+       already reads 1, between the poll's read and its write-back (at least
+       about 35 core cycles later), is cleared with it and never seen.
+     - The interface says so: such a pulse merges into the bit that was read
+       and is cleared with it. Only a pulse on a bit read as 0, or in the
+       write's own cycle, survives. The counters give every occurrence.
+     - Bench ``events``
+   * - DR-59
+     - medium
+     - The cycle in which a read samples EVENTS, or a write clears it, is not
+       visible at any port, so a testbench could not check a pulse near an
+       access.
+     - The interface gives the bounds at the ports: a pulse in a core cycle
+       that ends before the ``clk_reg`` edge that samples ``reg_req`` high is
+       read and cleared, one that starts after ``reg_ack`` rises is not, and
+       between them the order is free.
+     - Bench ``events_race``
+   * - DR-60
+     - low
+     - A write of 1 to EVENTS cut by a register reset and then repeated, as
+       the interface advises for a cut access, can clear an event raised
+       after the first write.
+     - The interface says to read EVENTS again after a cut write and write
+       back what was read, rather than repeat the write.
+     - None (software rule)
+   * - DR-61
+     - low
+     - The plan's patch inputs left out the bus root's registers, so ID would
+       still have read 0x444D_5001, and the bench, the X-check bench and the
+       model also held the old value.
+     - The patch takes the root's ``launch``, ``req_addr``, ``req_write`` and
+       the D inputs of ``local_rdata[1:0]``. The ECO's patches change the
+       bench and the model.
+     - Equivalence of the ECO netlist, bench ID reads
+   * - DR-62
+     - low
+     - The estimate's decode and ID lines were below the least count that two-
+       and three-input gates allow: at least 10 cells a slice for the offset
+       decode and 11 for ID, 219 in all, not 200.
+     - The estimate is 219 cells, and the bound on cells added is 328.
+     - Sign-off ``frozen`` and ``goals``
+   * - DR-63
+     - low
+     - The plan repaired hold only on a miss, while the goal is +5 ps, so a
+       new scan hop at +3 ps would have stayed.
+     - Hold on every new or changed path is measured at FF in both modes
+       after routing, and a path under +10 ps gets a hold buffer.
+     - ECO run, sign-off ``slack``
+   * - DR-64
+     - low
+     - The documents gave no new chain lengths, so a tester program written
+       from them would shift too few cycles.
+     - The specification gives each chain's length after the ECO and the
+       longest shift.
+     - Own scan shift check

@@ -346,11 +346,26 @@ EVENTS
 EVENTS keeps each ``tx_event`` pulse of its slice until your software has seen
 it, so that you can poll one register a channel instead of its counters. Read
 it, then write the value read back to clear exactly the bits that you saw. A
-pulse that comes in the cycle of that write sets its bit again, so no event is
-lost. A core reset clears EVENTS, a register reset alone leaves it, and
-CTRL.CLEAR clears the counters only. A disabled slice raises no event, so its
-bits keep their value while it is disabled. The order of the bits and the
-events behind them are given in the specification.
+bit tells you that its event happened at least once, not how often. A pulse on
+a bit that reads 1 between your read and your write-back merges into that bit
+and is cleared with it. A pulse on a bit that you read as 0, or in the cycle of
+the write itself, stays set, so a new event is never lost to a clear. Read the
+counters where you need every occurrence. A core reset clears EVENTS, a
+register reset alone leaves it, and CTRL.CLEAR clears the counters only. A
+disabled slice raises no event, so its bits keep their value while it is
+disabled. The order of the bits and the events behind them are given in the
+specification.
+
+The register port crosses clocks, so the core cycle in which an access meets
+EVENTS is not visible at the pins. A pulse in a ``clk_core`` cycle that ends
+before the ``clk_reg`` edge that samples ``reg_req`` high is in the value that
+a read returns, and a write of 1 to its bit clears it. A pulse in a cycle that
+starts after the edge at which ``reg_ack`` rises is not in the value read and
+survives the write. Between those two edges the order is free.
+
+A write to EVENTS that a register reset cuts may or may not have been
+performed. Do not repeat it: read EVENTS again and write back what you read,
+so that an event raised after the cut write is not cleared.
 
 Counters
 --------

@@ -1397,25 +1397,29 @@ Cells
 -----
 
 The estimate was made from the function before the patch was written, with
-the kit's two- and three-input gates, in cells of the routed layout:
+the kit's two- and three-input gates, in cells of the routed layout. The
+review of the plan (DR-62) raised the decode and ID lines to the least count
+that such gates allow:
 
 ==================================  =====  ===================================
 Part                                Cells  Basis
 ==================================  =====  ===================================
 EVENTS flip-flops                   32     8 a channel, scan flip-flops
 Set, clear and reset logic          64     about 2 gates a bit
-Offset 0x007 decode, read and       24     about 6 a channel
-write selects
+Offset 0x007 decode, read and       40     17 literals a channel reduced to
+write selects                              two selects, at least 10 gates
 Read path                           32     one AND-OR gate on the D input of
                                            each of bits 7:0 of the slice's
                                            read-data register
-ID bits 1:0                         8      address-0 decode and one gate a bit
+ID bits 1:0                         11     16 address bits and ``launch``,
+                                           the read qualifier and one gate a
+                                           bit
 Hold and repair buffers             40     about one for each new scan hop
                                            and short path
-Total                               200
+Total                               219
 ==================================  =====  ===================================
 
-The ECO's sign-off takes 1.5 times the total, 300 cells, as its bound on the
+The ECO's sign-off takes 1.5 times the total, 328 cells, as its bound on the
 cells added.
 
 ECO plan
@@ -1427,26 +1431,36 @@ by script only:
 #. The patched RTL is synthesized as the reference for sign-off's equivalence
    checks. The logic that the layout needs is written as a small patch netlist
    over the registers that the function reads: ``tx_event``, the slice's
-   registered request and its core reset, and the D inputs of the read-data
-   bits. It is synthesized with the same library and cell restrictions.
+   registered request and its core reset, the bus root's ``launch``,
+   ``req_addr`` and ``req_write``, and the D inputs of the read-data bits and
+   of ``local_rdata[1:0]``. It is synthesized with the same library and cell
+   restrictions.
 #. Its cells are added to the routed database, connected by register name,
    with every existing cell left where it is and no existing cell removed.
-   Each new cell is placed at the centre of the pins that it connects to and
-   then legalized into free sites, with every start cell fixed.
-#. Each EVENTS flip-flop takes the clock net of the ``tx_event`` flip-flop
-   that sets it, found by query, and the scan enable of that flip-flop. The
-   eight flip-flops of a channel are stitched into the chain of the nearest
-   existing flip-flop of that channel's register node, after it, so that one
-   chain a channel grows by 8 and the 32 chains stay.
-#. Only the new and changed nets are routed. Hold is repaired only on paths
-   that the new cells start or end, and only if the extracted timing shows a
-   miss.
+   Each EVENTS flip-flop is placed on the ``tx_event`` flip-flop that sets it,
+   each gate that drives an existing cell is placed on that cell in SLVT, and
+   every other new cell at the centre of the pins that it connects to. The new
+   cells are then legalized into free sites, with every start cell fixed. A
+   start net that the patch reads at three pins or more (the slice's core
+   reset) gets one buffer beside its driver, so that its start paths see one
+   new load.
+#. Each EVENTS flip-flop takes the clock net and the scan enable of the
+   ``tx_event`` flip-flop that sets it, found by query, and is stitched into
+   that flip-flop's chain right after it, so the new hop stays on one leaf.
+   The 32 chains stay, and eleven of them grow.
+#. Only the new and changed nets are routed. A net that lost a pin is routed
+   anew, and a start net that only gained pins keeps its wires, which the
+   router extends.
+#. Hold is measured at FF in both modes on every flip-flop pin of a new or
+   changed net, and each pin under +10 ps gets a hold buffer, which is placed
+   and routed the same way.
 #. Fill is put back, and the GDS, DEF and netlist are written as for release
    2.0.
 
 The ECO's own sign-off configuration holds the routed database of release 2.0
 as its start, with pins, pin order, outline and placement frozen, and adds
-these goals: no start cell moved or removed, at most 300 cells added, setup
-at SS at least +20 ps and hold at FF at least +5 ps in both modes, port skew
-at most 20 ps, a clock window at most 36 ps at SS and FF, and insertion at most
-380 ps. The locked limits of the four-channel derivative apply unchanged.
+these goals: no start cell moved or removed, at most 328 cells added, setup
+at SS at least +20 ps and hold at FF at least +5 ps in both modes, and port
+skew at most 20 ps. The own clock check holds the clock window to 36 ps at SS
+and FF and the insertion to 380 ps. The locked limits of the four-channel
+derivative apply unchanged.
