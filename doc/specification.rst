@@ -1422,6 +1422,28 @@ Total                               219
 The ECO's sign-off takes 1.5 times the total, 328 cells, as its bound on the
 cells added.
 
+Scan
+----
+
+Each EVENTS flip-flop follows its ``tx_event`` flip-flop in that flip-flop's
+chain, so eleven chains grow, and chain 17, which holds eight ``tx_event``
+flip-flops, is the longest:
+
+=========================  ======  =====================================
+Chains                     Growth  Length after the ECO
+=========================  ======  =====================================
+1, 2, 3, 4, 6              1       837
+7, 9                       3       838
+10                         5       840
+17                         8       843
+24, 25                     4       839
+other core chains          0       835 or 836
+31 (``clk_reg``)           0       87
+=========================  ======  =====================================
+
+A shift of 843 bits takes 4.22 us at 200 MHz. Chains 1, 2, 3, 4, 6, 7, 9 and
+10 change parity, so a chain's parity must be taken from its length.
+
 ECO plan
 --------
 
