@@ -192,5 +192,5 @@ release = true
 
 [[fault]]
 patch = "tests/faults/events_clear_wins.patch"
-fails = "bench:run/test=events_race"
+fails = "bench:run/test=disable"
 release = true
