@@ -307,6 +307,43 @@ The figures come from the four-channel sign-off run with the matched trunk
 (x4-signoff-2).
 
 
+Release 2.1
+-----------
+
+Release 2.1 of the four-channel derivative adds the EVENTS register to every
+channel and reads ID as 0x444D_5002 (see the interface document). It is an ECO
+on release 2.0's routed layout, so for the top only the following changes.
+Its views are in ``views/x4_eco1/`` and ``build/x4_eco1/views/``, written by
+``make x4-eco1-views``.
+
+=====================================  ======================================
+Item                                   Release 2.1 against release 2.0
+=====================================  ======================================
+Abstract (LEF) and pin table           identical: the die, the pins and their
+                                       order, layers and positions, and the
+                                       blockages are unchanged
+Ports and register map                 the same ports. EVENTS at channel
+                                       offset 0x007 and ID 0x444D_5002
+``clk_core`` insertion in the model    275.7 to 317.4 ps at SS, 183.7 to
+(zero slew, rising edge)               210.6 ps at FF
+``clk_reg`` insertion in the model     34.0 to 37.4 ps at SS, 23.1 to
+                                       25.2 ps at FF
+Timing models and SDC                  rebuilt from the changed layout. The
+                                       port budgets' reference register moved
+                                       with the new mean clock arrival
+Scan                                   the same 32 chains and ports. Eleven
+                                       core chains are longer, up to 843
+                                       flip-flops (4.22 us at 200 MHz), and
+                                       eight of them change parity. The
+                                       specification's Sticky events section
+                                       lists them
+=====================================  ======================================
+
+Replace release 2.0's views by these as a whole, and take the chain lengths
+into the tester's shift program. The figures come from the ECO's sign-off
+run (x4-eco1).
+
+
 Fixed and provisional items
 ===========================
 
