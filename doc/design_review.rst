@@ -723,7 +723,8 @@ the documents before the ECO was built.
      - The interface says so: such a pulse merges into the bit that was read
        and is cleared with it. Only a pulse on a bit read as 0, or in the
        write's own cycle, survives. The counters give every occurrence.
-     - Bench ``events``
+     - Bench ``counters`` (its EVENTS sequence polls and writes back as
+       software would)
    * - DR-59
      - medium
      - The cycle in which a read samples EVENTS, or a write clears it, is not
@@ -733,7 +734,8 @@ the documents before the ECO was built.
        that ends before the ``clk_reg`` edge that samples ``reg_req`` high is
        read and cleared, one that starts after ``reg_ack`` rises is not, and
        between them the order is free.
-     - Bench ``events_race``
+     - Bench ``disable`` (its EVENTS race sequence, with writes aimed at a
+       pulse's cycle)
    * - DR-60
      - low
      - A write of 1 to EVENTS cut by a register reset and then repeated, as

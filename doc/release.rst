@@ -2,6 +2,76 @@
 Dinant-DMP releases
 ===================
 
+Release 2.1
+===========
+
+Release 2.1 of Dinant-DMP is commit ed18dab. It is release 2.0, the
+four-channel derivative, with a sticky EVENTS register in every channel
+(channel offset 0x007) and ID 0x444D_5002, made as an ECO on release 2.0's
+routed layout. The abstract, the pins and the ports are those of release 2.0,
+so a top that integrates release 2.0 takes release 2.1 by replacing the views
+and the scan program's chain lengths (the integration notes' Release 2.1
+section). Release 2.0 and the three-channel release 1.1 stay as they are, and
+``make x4-signoff`` still builds release 2.0 byte for byte.
+
+Contents
+--------
+
+========================  ====================================================
+Item                      Where
+========================  ====================================================
+RTL, model, bench and     release 2.0's files with the patches in
+reset-check changes       ``eco/eco1/``, applied to a copy by ``make
+                          VARIANT=x4_eco1 sources``
+ECO stage                 ``eco/eco1/eco.tcl``, ``eco/eco1/eco_hold.tcl`` and
+                          the layout patch ``eco/eco1/layout_patch.v``, run by
+                          ``make x4-eco1-eco``
+Sign-off configuration    ``signoff/dinant_dmp_x4_eco1.toml``, with the locked
+                          four-channel limits and a frozen start
+Abstract, timing models,  ``views/x4_eco1/``
+SDC and pin table
+Clock report              ``runs/x4_eco1_clock_report.txt``
+GDS, netlist and SPEF     built by ``make x4-eco1-views`` into
+                          ``build/x4_eco1/views``
+========================  ====================================================
+
+Against release 2.0
+-------------------
+
+==================================  ====================  ====================
+Figure (SS unless named)            Release 2.0           Release 2.1
+==================================  ====================  ====================
+Cells routed                        128,259               128,515 (256 added,
+                                                          none moved or
+                                                          removed)
+Power on the workload               214.0 mW              212.7 mW
+IR drop VDD / VSS                   1.37% / 1.23%         1.37% / 1.23%
+Setup                               +31.0 ps              +25.2 ps
+Hold, FF                            +10.0 ps              +9.9 ps
+Clock window, SS / FF               29.9 / 21.6 ps        32.8 / 22.9 ps
+Port-register skew                  14.3 ps               16.7 ps
+Insertion, latest sink              334.5 ps              337.6 ps
+Longest scan chain                  836                   843
+==================================  ====================  ====================
+
+Sign-off
+--------
+
+A clean checkout of commit ed18dab with an empty build folder passed ``make
+x4-eco1-signoff`` in 3,567 s with ``SIGNOFF PASS``, and the release run of the sign-off command then gave
+``SIGNOFF PASS`` with 32 checks passed, nothing open and each of the eight
+planted faults caught, among them the one that lets a clear win over an event
+in the same cycle. The run
+records are ``runs/x4-eco1.rst`` and ``runs/release-2.1.rst``.
+
+Known limitations
+-----------------
+
+* The power over the steady traffic alone is 284.0 mW, above the 230 mW
+  judged on the whole workload.
+* Four mutants in release 2.0's logic survive the bench, as the README lists.
+* The limitations of release 2.0 hold otherwise.
+
 Release 2.0
 ===========
 

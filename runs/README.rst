@@ -35,6 +35,11 @@ x4-tree-3                   route        n/a       n/a       n/a       131      
 x4-tree-4                   route        +31.0     0         +10.0     159       0      28,958
 x4-signoff-2                sign-off     +31.0     0         +10.0     159       0      28,958
 release-2.0                 release      +31.0     0         +10.0     159       0      28,958
+x4-eco1 (centre placement)  ECO          -162.1    n/a       +6.4      n/a       0      n/a
+x4-eco1 (read gates)        ECO          +30.5     0         +6.6      n/a       0      n/a
+x4-eco1 (set gates)         ECO          -54.9     n/a       +10.0     n/a       0      n/a
+x4-eco1                     sign-off     +25.2     0         +9.9      n/a       0      28,990
+release-2.1                 release      +25.2     0         +9.9      n/a       0      28,990
 ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 The first four-channel rows are in the record ``x4-signoff.rst``. Its trial
@@ -43,11 +48,18 @@ and their overflow was not kept. The ``x4-tree`` rows are in
 ``x4-tree-balance.rst``. Each was extracted by the sign-off command's
 parasitics check and judged with the project's clock check, and two of them
 were timed by its slack check too. Their overflow is the last global route's.
-The whole sign-off of that layout is ``x4-signoff-2.rst``.
+The whole sign-off of that layout is ``x4-signoff-2.rst``. The ``x4-eco1``
+rows are the ECO of release 2.1 in ``x4-eco1.rst``, the first and the third
+timed by the layout tool's own extraction and the second by the sign-off
+command's slack check. An ECO has no global route of its own, so they give no
+overflow.
 
 The picture ``placed.png`` is made from the placed layout by ``make picture``,
 and ``routed.png`` the same way from the final layout's picture.
 ``x4_placed.png``, ``x4_routed.png`` and ``x4_clock_report.txt`` are the
 same for the four-channel layout (``make x4-picture``, ``make x4-layout-checks``).
+``x4_eco1_routed.png``, ``x4_eco1_cells.png`` (the new cells marked) and
+``x4_eco1_clock_report.txt`` are those of release 2.1 (``make x4-eco1-picture``,
+``make x4-eco1-layout-checks``).
 ``clock_report.txt`` is written by ``make clock-report``, and ``signoff.csv``
 by the sign-off command's ``--record``.

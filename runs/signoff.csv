@@ -31,3 +31,19 @@ dinant_dmp_x4,setup_slack_ns,0.031018
 dinant_dmp_x4,synth_cells,108982
 dinant_dmp_x4,timed_endpoints,114462
 dinant_dmp_x4,wire_length_um,960254
+dinant_dmp_x4_eco1,bench_gblocks_per_s,2.7556
+dinant_dmp_x4_eco1,bench_steady_end_ns,3511.7
+dinant_dmp_x4_eco1,bench_steady_start_ns,959
+dinant_dmp_x4_eco1,cell_area_um2,20001.7
+dinant_dmp_x4_eco1,core_area_um2,50519
+dinant_dmp_x4_eco1,die_area_um2,52535.7
+dinant_dmp_x4_eco1,excepted_endpoints,372
+dinant_dmp_x4_eco1,exceptions,10
+dinant_dmp_x4_eco1,hold_slack_ns,0.00991
+dinant_dmp_x4_eco1,max_delays_ns,5.878
+dinant_dmp_x4_eco1,period_ns,0.678
+dinant_dmp_x4_eco1,power_mw,212.749
+dinant_dmp_x4_eco1,setup_slack_ns,0.025189
+dinant_dmp_x4_eco1,synth_cells,108826
+dinant_dmp_x4_eco1,timed_endpoints,114590
+dinant_dmp_x4_eco1,wire_length_um,969709
