@@ -4,7 +4,7 @@ CHECKS_DIR ?= build/checks
 CHECKS_RESULTS ?= build/flow/orfs/results/asap7/dinant_dmp/base
 CHECKS_PLACED_DB ?= $(CHECKS_RESULTS)/3_place.odb
 CHECKS_SCAN_CHAINS ?= $(CHECKS_RESULTS)/scan_chains.txt
-CHECKS_SYNTH_NETLIST ?= build/flow/synth/dinant_dmp.v
+CHECKS_X_NETLIST ?= build/route/final/dinant_dmp.v
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_SEED ?= 1
 CHECKS_CHANNELS ?= 3
@@ -68,17 +68,17 @@ endif
 	echo "scan shift: simulation took $$(( $$(date +%s) - start )) s"
 	@python3 scripts/scan_shift.py judge --build $(SCAN_DIR)
 
-# X check of the synthesized netlist from power-up
+# X check of the final netlist from power-up
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
 CHECKS_XCHECK_BENCH ?= tests/xcheck/x_check_tb.sv
 x-check: $(CHECKS_MODELS) $(CHECKS_ICG_SLVT)
 	@mkdir -p $(XCHECK_DIR)
 	@rm -f $(XCHECK_DIR)/sim.log
-	@python3 scripts/x_check.py inputs --netlist $(CHECKS_SYNTH_NETLIST) --models $(CHECKS_SIM_MODELS)
-	@echo "x check: simulating $(CHECKS_SYNTH_NETLIST) from power-up"
+	@python3 scripts/x_check.py inputs --netlist $(CHECKS_X_NETLIST) --models $(CHECKS_SIM_MODELS)
+	@echo "x check: simulating $(CHECKS_X_NETLIST) from power-up"
 	@start=$$(date +%s); status=0; \
 	poppy sim --timescale 1ns/1ps --seed $(CHECKS_SEED) --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) \
-		-nospecify $(CHECKS_SIM_MODELS) $(CHECKS_SYNTH_NETLIST) $(CHECKS_XCHECK_BENCH) --top x_check_tb \
+		-nospecify $(CHECKS_SIM_MODELS) $(CHECKS_X_NETLIST) $(CHECKS_XCHECK_BENCH) --top x_check_tb \
 		-G NUM_CHANNELS=$(CHECKS_CHANNELS) \
 		> $(XCHECK_DIR)/sim.log 2>&1 || status=$$?; \
 	grep -E '^x_check_tb: (both|resets|idle|read|ran)' $(XCHECK_DIR)/sim.log || true; \
