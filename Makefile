@@ -38,6 +38,22 @@ VIEWS_COMMITTED ?= views/x4_eco1
 PICTURE_PREFIX := runs/x4_eco1_
 CLOCK_OFFSETS_TABLE :=
 SIGNOFF_JOBS := -j 8
+else ifeq ($(VARIANT),x4_spares)
+# Release 2.2 of the four-channel derivative: spare modules on release 2.1's routed database, with release 2.1's
+# patches and this release's bench patch applied to a copy under build/x4_spares/source.
+BUILD_ROOT := build/x4_spares
+SIGNOFF_NAME := dinant_dmp_x4_spares
+LAYOUT_CONFIG := flow/config_x4.mk
+ECO_NAME := spares
+ECO_SOURCE := $(BUILD_ROOT)/source
+RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/*.v)))
+RTL_DEFINES := DINANT_DMP_CHANNELS=4
+CHANNELS_BUILT := 4
+SRAM_COUNT := 32
+VIEWS_COMMITTED ?= views/x4_spares
+PICTURE_PREFIX := runs/x4_spares_
+CLOCK_OFFSETS_TABLE :=
+SIGNOFF_JOBS := -j 8
 else ifeq ($(VARIANT),)
 BUILD_ROOT := build
 SIGNOFF_NAME := dinant_dmp
@@ -50,7 +66,7 @@ PICTURE_PREFIX := runs/
 CLOCK_OFFSETS_TABLE :=
 SIGNOFF_JOBS :=
 else
-$(error VARIANT is empty for the three-channel block, x4 for the four-channel one or x4_eco1 for its ECO, not '$(VARIANT)')
+$(error VARIANT is empty for the three-channel block, x4 for the four-channel one, x4_eco1 or x4_spares for its ECOs, not '$(VARIANT)')
 endif
 LAYOUT_SETTINGS := $(sort flow/config.mk $(LAYOUT_CONFIG))
 
@@ -288,7 +304,7 @@ endif
 
 # Scan shift and reset checks on the flow's netlists
 CHECKS_RESULTS := $(RESULTS)
-CHECKS_SYNTH_NETLIST := $(SYNTH_DIR)/dinant_dmp.v
+CHECKS_X_NETLIST := $(FINAL_DIR)/dinant_dmp.v
 CHECKS_DIR ?= $(BUILD_ROOT)/checks
 CHECKS_CHANNELS := $(CHANNELS_BUILT)
 include tools/own_checks.mk
@@ -345,6 +361,12 @@ X4_ECO1_TARGETS := ci-flow eco final check-final check-routed equiv-final views 
 $(addprefix x4-eco1-,$(X4_ECO1_TARGETS)):
 	$(MAKE) --no-print-directory VARIANT=x4_eco1 $(@:x4-eco1-%=%)
 
+# Release 2.2 shortcuts
+X4_SPARES_TARGETS := ci-flow spares final check-final check-routed spare-check equiv-final views views-update signoff \
+	layout-checks model-check scan-shift x-check picture sources plan
+$(addprefix x4-spares-,$(X4_SPARES_TARGETS)):
+	$(MAKE) --no-print-directory VARIANT=x4_spares $(@:x4-spares-%=%)
+
 # Targets of both configurations
 help:
 	@echo "Three-channel block (build/):"
@@ -362,7 +384,11 @@ help:
 	@echo "  make x4-eco1-ci-flow          release 2.0 checked unchanged, patched sources, ECO, final layout, checks"
 	@echo "  make x4-eco1-signoff          the same from a clean build, then signoff/dinant_dmp_x4_eco1.toml and own checks"
 	@echo "  make x4-eco1-views | x4-eco1-views-update | x4-eco1-layout-checks | x4-eco1-scan-shift"
-	@echo "CI: make ci (both configurations)"
+	@echo "Release 2.2 of the four-channel derivative (build/x4_spares/), spare modules on release 2.1's routed database:"
+	@echo "  make x4-spares-ci-flow        releases 2.0 and 2.1 checked unchanged, sources, spares, final layout, checks"
+	@echo "  make x4-spares-signoff        the same from a clean build, then signoff/dinant_dmp_x4_spares.toml and own checks"
+	@echo "  make x4-spares-spare-check | x4-spares-views | x4-spares-views-update | x4-spares-scan-shift"
+	@echo "CI: make ci (every configuration)"
 
 # Everything CI runs, in order
 # The sign-off command judges the RTL, the bench and its mutants; the rest are the project's own steps. The
@@ -371,8 +397,9 @@ help:
 SIGNOFF_CI_DIR := build/signoff/ci
 SIGNOFF_CI_X4_DIR := build/x4/signoff/ci
 SIGNOFF_CI_ECO1_DIR := build/x4_eco1/signoff/ci
+SIGNOFF_CI_SPARES_DIR := build/x4_spares/signoff/ci
 ci:
-	mkdir -p build/signoff build/x4/signoff build/x4_eco1/signoff
+	mkdir -p build/signoff build/x4/signoff build/x4_eco1/signoff build/x4_spares/signoff
 	@echo "ci: model self-test"
 	python3 model/selftest.py
 	@echo "ci: regenerating the test cases"
@@ -408,6 +435,13 @@ ci:
 	@cat $(SIGNOFF_CI_ECO1_DIR).log
 	@echo "ci: release 2.1 ECO on the four-channel routed database"
 	$(MAKE) --no-print-directory VARIANT=x4_eco1 ci-flow
+	@echo "ci: release 2.2 sign-off of the patched RTL and bench"
+	$(MAKE) --no-print-directory VARIANT=x4_spares sources
+	signoff run signoff/dinant_dmp_x4_spares.toml --only lock,design,bench --out $(SIGNOFF_CI_SPARES_DIR) \
+		> $(SIGNOFF_CI_SPARES_DIR).log 2>&1 || (cat $(SIGNOFF_CI_SPARES_DIR).log; false)
+	@cat $(SIGNOFF_CI_SPARES_DIR).log
+	@echo "ci: release 2.2 spares on release 2.1's routed database"
+	$(MAKE) --no-print-directory VARIANT=x4_spares ci-flow
 	@echo "ci: passed"
 
 clean:

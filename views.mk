@@ -7,7 +7,7 @@ VIEWS_CONSTRAINTS = $(VIEWS_DIR)/constraints
 VIEWS_FILES = $(addprefix $(VIEWS_DIR)/dinant_dmp,.gds .lef .v .sdc $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef))
 VIEWS_TABLE = $(VIEWS_DIR)/dinant_dmp_pins.csv
 VIEWS_HANDOFF = $(VIEWS_DIR)/handoff
-VIEWS_HANDOFF_FILES = $(addprefix $(VIEWS_HANDOFF)/dinant_dmp,.lef .sdc $(VIEWS_CORNERS:%=_%.lib) _pins.csv)
+VIEWS_HANDOFF_FILES = $(addprefix $(VIEWS_HANDOFF)/dinant_dmp,.lef .sdc $(VIEWS_CORNERS:%=_%.lib) _pins.csv) $(VIEWS_HANDOFF_EXTRA)
 VIEWS_COMMITTED ?= views
 
 # Keep the including Makefile's default goal

@@ -1486,3 +1486,136 @@ at SS at least +20 ps and hold at FF at least +5 ps in both modes, and port
 skew at most 20 ps. The own clock check holds the clock window to 36 ps at SS
 and FF and the insertion to 380 ps. The locked limits of the four-channel
 derivative apply unchanged.
+
+
+Spare cells (release 2.2)
+=========================
+
+Release 2.2 of the four-channel derivative is the database that goes to
+tape-out. It adds spare cells to the routed database of release 2.1, so that a
+fix found after tape-out can be wired from them with metal and via masks
+alone. The function, the pins and every cell of release 2.1 stay as they are,
+and releases 2.0 and 2.1 still build byte for byte.
+
+Spare module
+------------
+
+The spares come in modules of 13 cells, all LVT like most of the layout. The
+kinds follow what the sticky events change of release 2.1 needed, which is
+the typical late fix of this block: a register bit with set, clear and reset
+logic, its read path, and buffers for the longer nets.
+
+==========  =======================  =====  ======  ===============================
+Kind        Cell                     Count  Inputs  Reason
+==========  =======================  =====  ======  ===============================
+flop        ``SDFHx1_ASAP7_75t_L``   1      low     the layout's own scan flip-flop
+inverter    ``INVx2_ASAP7_75t_L``    3      low     every register gives only QN
+nand2       ``NAND2x1_ASAP7_75t_L``  1      high    decode and AND terms
+nor2        ``NOR2x1_ASAP7_75t_L``   1      low     decode and OR terms
+ao21        ``AO21x1_ASAP7_75t_L``   1      low     set or hold of a bit
+oa331       ``OA331x1_ASAP7_75t_L``  2      low     clear and reset of a bit, AND3,
+                                                    OR3 and OA21 by tied inputs
+xor2        ``XOR2x1_ASAP7_75t_L``   1      low     compare and polarity fixes
+buffer      ``BUFx4_ASAP7_75t_L``    1      low     long nets and hold delay
+tiehi       ``TIEHIx1_ASAP7_75t_L``  1              the module's constant 1
+tielo       ``TIELOx1_ASAP7_75t_L``  1              the module's constant 0
+==========  =======================  =====  ======  ===============================
+
+Every input of a spare is held by a tie cell of its own module, on the side
+that the table gives, so that its output is steady and no spare net reaches a
+rail directly. Outputs stay open. The flip-flop's clock, scan enable, scan
+input and data are tied low, so it adds no load to the clock tree and no hop
+to a scan chain. A later fix cuts an input off its tie net and connects it by
+metal. A module takes 1.46 um2, and the 42 modules take 61.2 um2 (0.12% of the
+core).
+
+Placement
+---------
+
+Modules are placed by script from the routed database of release 2.1 before
+fill. The standard-cell rows, the macros' placement halos and the trunk's
+channel are read from the database. The channel is the spine's kept M7 band,
+2.5 um each side of the trunk's split buffer, from the lowest trunk buffer on
+the spine up to the clock pin's buffer. A module centre must lie outside the
+halos and the channel by at least 1 um and at least 2 um from every trunk
+buffer.
+
+The plan bins the standard cells into 2 um squares and picks module centres
+from a 2 um grid of free points, greedily, until every occupied bin lies
+within 36 um of a centre (Manhattan, to the bin's far corner). A module's
+cells are legalized around its centre into free sites with every start cell
+fixed, and its centre (the middle of its cells) is allowed to move by up to
+2 um, so every standard cell ends within 40 um of a module centre. The plan
+needs 42 modules.
+
+Sizing case
+-----------
+
+The sizing case asks that, in each slice and in the shared register core, the
+spares within 40 um of the cells that release 2.1's change connected to can
+build that share of the change again. The change is every cell of release
+2.1's routed DEF that release 2.0's lacks (256, fill aside). A cell belongs to
+slice k by its name (``g_slice[k]``, ``eco1_slice<k>``), to the core if it
+makes the identifier, and otherwise to the region of most of the start cells
+on its nets. Those start cells are the region's anchors, leaving out clock and
+scan-enable nets, which reach every region. Each change cell is mapped onto
+spare kinds:
+
+=======================  ====================================
+Cell of the change       Spare kinds
+=======================  ====================================
+SDFH                     flop
+INV                      inverter
+BUF, HB                  buffer
+NAND2, NOR2              nand2, nor2
+AND2                     nand2 and inverter
+OR2                      nor2 and inverter
+AND3                     oa331
+AND4                     two nand2 and nor2
+AND5                     oa331, inverter, nand2 and nor2
+AO21, OA331, XOR2        ao21, oa331, xor2
+=======================  ====================================
+
+This gives each region's need, and the modules within 36 um of an anchor
+(40 um less twice a module's 2 um spread) are the ones that count:
+
+=======  ====  ========  =====  ====  ====  =====  ======  =======  ========
+Region   flop  inverter  nand2  nor2  ao21  oa331  buffer  Anchors  Modules
+=======  ====  ========  =====  ====  ====  =====  ======  =======  ========
+core     0     6         9      6     0     2      8       102      10
+slice 0  8     25        6      6     8     11     10      135      11
+slice 1  8     25        6      6     8     11     10      150      11
+slice 2  8     24        4      6     8     12     10      130      11
+slice 3  8     22        7      7     8     10     6       137      12
+=======  ====  ========  =====  ====  ====  =====  ======  =======  ========
+
+A module holds, of each kind, the largest need over the regions divided by
+that region's modules, rounded up, and at least one of each kind. The
+inverters (25 over 11) set three, the OA331 gates (12 over 11) two, and every
+other kind one. The plan therefore adds 42 modules of 13 cells, 546 cells,
+and no more.
+
+Spare stage
+-----------
+
+The stage runs on release 2.1's routed database with its fill taken out:
+
+#. The plan reads the start DEF and writes the module centres.
+#. The modules are added, each in one row around its centre, their inputs
+   tied, and the cells marked do-not-touch. They are legalized with every
+   start cell fixed, then fixed where they stand. The stage fails if a start
+   cell moved.
+#. Only the 84 tie nets are routed, and fill is put back. The flow's final
+   stage writes the GDS, DEF and netlist.
+
+The scan chains are those of release 2.1, and the netlist stays equal in
+function to release 2.1's patched RTL. The sign-off configuration of release
+2.2 holds release 2.1's routed database before fill as its start, with logic,
+netlist, clock tree, pins, pin order, outline and placement frozen except for
+the spare cells, and adds these goals: no start cell moved, removed or
+resized, at most 546 cells added, setup at SS at least +20 ps and hold at FF
+at least +5 ps in both modes, and port skew at most 20 ps. The own clock
+check holds the clock window to 36 ps at SS and FF and the insertion to
+380 ps. The own spare check reads the routed DEF and fails if a standard cell
+lies more than 40 um from every module or a region of the sizing case lacks a
+kind.

@@ -500,7 +500,15 @@ def trace_chains(design, directions):
             problems.append(f"chain {chain} ends on a synchronizer's first stage {members[-1]}")
         seen.update(members)
         lengths[chain] = len(members)
-    missed = scan_flops - seen
+    # Leave out spare flip-flops, whose clock, scan enable and scan input stand on tie cells
+    def tied(flop, pin):
+        driver = drivers.get(net_of.get((flop, pin)))
+        return driver is not None and driver[0] != "PIN" and components[driver[0]][0].startswith(("TIELO", "TIEHI"))
+
+    spares = {flop for flop in scan_flops - seen if all(tied(flop, pin) for pin in ("CLK", "SE", "SI"))}
+    if spares:
+        print(f"     {len(spares)} spare flip-flops on no chain, with clock, scan enable and scan input tied")
+    missed = scan_flops - seen - spares
     if missed:
         problems.append(f"{len(missed)} scan flip-flops on no chain, such as {sorted(missed)[0]}")
     if lengths:

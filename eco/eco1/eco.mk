@@ -12,7 +12,6 @@ ECO_STAGE_DIR := $(BUILD)/eco
 ROUTE_LOG := $(ECO_STAGE_DIR)/eco.log
 ROUTE_DRC_REPORT := $(ECO_STAGE_DIR)/route_drc.rpt
 CHECKS_SCAN_NETLIST := $(FINAL_DIR)/dinant_dmp.v
-CHECKS_SYNTH_NETLIST := $(FINAL_DIR)/dinant_dmp.v
 CHECKS_XCHECK_BENCH := $(ECO_SOURCE)/tests/xcheck/x_check_tb.sv
 CI_STEPS := frozen-start sources synth start eco final check-final check-routed equiv-final views
 
