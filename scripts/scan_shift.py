@@ -221,7 +221,15 @@ def prepare(arguments):
                             min(len(members), len(listed)))
             findings.append(f"chain {chain}: the netlist has {len(members)} flops, the chain file {len(listed)}, "
                             f"first difference at position {position}")
-    missing = [name for name in flops if name not in owner]
+    # Leave out spare flops, whose clock, scan enable and scan input stand on tie cells
+    def tied(name, pin):
+        net = cells[name][1].get(pin, "")
+        return net in drivers and cells[drivers[net][0]][0].startswith(("TIELO", "TIEHI"))
+
+    spares = [name for name in flops if name not in owner and all(tied(name, pin) for pin in ("CLK", "SE", "SI"))]
+    if spares:
+        say(f"{len(spares)} spare flops with clock, scan enable and scan input tied are in no chain")
+    missing = [name for name in flops if name not in owner and name not in spares]
     if missing and len(traced) == CHAINS:
         findings.append(f"{len(missing)} scan flops are in no chain, first {missing[0]}")
     unknown = [name for members in chains.values() for name in members if name not in cells]
