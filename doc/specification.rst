@@ -1488,6 +1488,7 @@ and FF and the insertion to 380 ps. The locked limits of the four-channel
 derivative apply unchanged.
 
 
+
 Spare cells (release 2.2)
 =========================
 
@@ -1526,7 +1527,7 @@ that the table gives, so that its output is steady and no spare net reaches a
 rail directly. Outputs stay open. The flip-flop's clock, scan enable, scan
 input and data are tied low, so it adds no load to the clock tree and no hop
 to a scan chain. A later fix cuts an input off its tie net and connects it by
-metal. A module takes 1.46 um2, and the 42 modules take 61.2 um2 (0.12% of the
+metal. A module takes 1.46 um2, and the 50 modules take 72.9 um2 (0.14% of the
 core).
 
 Placement
@@ -1541,12 +1542,13 @@ halos and the channel by at least 1 um and at least 2 um from every trunk
 buffer.
 
 The plan bins the standard cells into 2 um squares and picks module centres
-from a 2 um grid of free points, greedily, until every occupied bin lies
-within 36 um of a centre (Manhattan, to the bin's far corner). A module's
-cells are legalized around its centre into free sites with every start cell
-fixed, and its centre (the middle of its cells) is allowed to move by up to
-2 um, so every standard cell ends within 40 um of a module centre. The plan
-needs 42 modules.
+from a 2 um grid of free points, greedily, until the centre of every occupied
+bin lies within 36 um of a module centre (Manhattan), which puts every cell
+within 38 um. A module's cells are set in two rows around its centre and
+legalized into free sites with every start cell fixed, and 2 um is allowed for
+the move of the module's middle. Where rows are full, the legalizer spreads a
+module over more rows (up to 7.2 um for one flip-flop), so the spare check
+measures every distance on the routed layout. The cover needs 42 modules.
 
 Sizing case
 -----------
@@ -1556,10 +1558,11 @@ spares within 40 um of the cells that release 2.1's change connected to can
 build that share of the change again. The change is every cell of release
 2.1's routed DEF that release 2.0's lacks (256, fill aside). A cell belongs to
 slice k by its name (``g_slice[k]``, ``eco1_slice<k>``), to the core if it
-makes the identifier, and otherwise to the region of most of the start cells
-on its nets. Those start cells are the region's anchors, leaving out clock and
-scan-enable nets, which reach every region. Each change cell is mapped onto
-spare kinds:
+makes the identifier, and otherwise to the region of most of the named start
+cells on its nets (repair buffers carry flat names and do not vote). Those
+start cells are the region's anchors, leaving out clock and scan-enable nets,
+which reach every region. A new cell that meets only other new cells takes
+their anchors. Each change cell is mapped onto spare kinds:
 
 =======================  ====================================
 Cell of the change       Spare kinds
@@ -1576,24 +1579,27 @@ AND5                     oa331, inverter, nand2 and nor2
 AO21, OA331, XOR2        ao21, oa331, xor2
 =======================  ====================================
 
-This gives each region's need, and the modules within 36 um of an anchor
-(40 um less twice a module's 2 um spread) are the ones that count:
+A module counts for a region if its centre lies within 36 um of an anchor
+(40 um less twice the 2 um move). A region needs, for its most demanding
+kind, its need divided by the module's count of that kind, rounded up. The
+plan adds modules at the free points in reach of the most anchors until every
+region has that many:
 
-=======  ====  ========  =====  ====  ====  =====  ======  =======  ========
-Region   flop  inverter  nand2  nor2  ao21  oa331  buffer  Anchors  Modules
-=======  ====  ========  =====  ====  ====  =====  ======  =======  ========
-core     0     6         9      6     0     2      8       102      10
-slice 0  8     25        6      6     8     11     10      135      11
-slice 1  8     25        6      6     8     11     10      150      11
-slice 2  8     24        4      6     8     12     10      130      11
-slice 3  8     22        7      7     8     10     6       137      12
-=======  ====  ========  =====  ====  ====  =====  ======  =======  ========
+=======  ====  ========  =====  ====  ====  =====  ======  =======  =======  =====
+Region   flop  inverter  nand2  nor2  ao21  oa331  buffer  Anchors  Modules  Added
+=======  ====  ========  =====  ====  ====  =====  ======  =======  =======  =====
+core     0     6         9      6     0     2      0       77       9        7
+slice 0  8     25        6      6     8     11     11      138      11       0
+slice 1  8     25        6      6     8     11     11      153      11       0
+slice 2  8     24        4      6     8     12     14      143      14       1
+slice 3  8     22        7      7     8     10     8       143      8        0
+=======  ====  ========  =====  ====  ====  =====  ======  =======  =======  =====
 
-A module holds, of each kind, the largest need over the regions divided by
-that region's modules, rounded up, and at least one of each kind. The
-inverters (25 over 11) set three, the OA331 gates (12 over 11) two, and every
-other kind one. The plan therefore adds 42 modules of 13 cells, 546 cells,
-and no more.
+The core's nine NAND2 terms (the identifier decode) set seven of its modules,
+and slice 2's buffers one. The plan therefore adds 50 modules of 13 cells,
+650 cells, and no more. The case counts the spares of a region together, so
+it does not ask that each new cell find its own spare within 40 um of its own
+anchors. That stricter case is not met (see the design review).
 
 Spare stage
 -----------
@@ -1601,11 +1607,10 @@ Spare stage
 The stage runs on release 2.1's routed database with its fill taken out:
 
 #. The plan reads the start DEF and writes the module centres.
-#. The modules are added, each in one row around its centre, their inputs
-   tied, and the cells marked do-not-touch. They are legalized with every
-   start cell fixed, then fixed where they stand. The stage fails if a start
-   cell moved.
-#. Only the 84 tie nets are routed, and fill is put back. The flow's final
+#. The modules are added around their centres, their inputs tied, and the
+   cells marked do-not-touch. They are legalized with every start cell fixed,
+   then fixed where they stand. The stage fails if a start cell moved.
+#. Only the 100 tie nets are routed, and fill is put back. The flow's final
    stage writes the GDS, DEF and netlist.
 
 The scan chains are those of release 2.1, and the netlist stays equal in
@@ -1613,9 +1618,9 @@ function to release 2.1's patched RTL. The sign-off configuration of release
 2.2 holds release 2.1's routed database before fill as its start, with logic,
 netlist, clock tree, pins, pin order, outline and placement frozen except for
 the spare cells, and adds these goals: no start cell moved, removed or
-resized, at most 546 cells added, setup at SS at least +20 ps and hold at FF
+resized, at most 650 cells added, setup at SS at least +20 ps and hold at FF
 at least +5 ps in both modes, and port skew at most 20 ps. The own clock
 check holds the clock window to 36 ps at SS and FF and the insertion to
 380 ps. The own spare check reads the routed DEF and fails if a standard cell
-lies more than 40 um from every module or a region of the sizing case lacks a
-kind.
+lies more than 40 um from every module centre, a region of the sizing case
+lacks a kind, or a spare's net reaches beyond its module.

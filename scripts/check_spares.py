@@ -354,6 +354,14 @@ def check_modules(check, layout, masters, kinds):
                 problems.append(f"{name}/{pin} is not open: net {net} also reaches {shown}")
     say(f"{tied} spare inputs tied in their own module")
 
+    # Keep every net of a spare to that spare's own module
+    spare_nets = {net for (name, _), net in pin_net.items() if name in spares and net}
+    for net in sorted(spare_nets):
+        modules = {spares[name]["module"] if name in spares else None for name, _ in layout["nets"][net][0]}
+        if modules != {next(iter(modules))} or None in modules:
+            outside = [f"{name}/{pin}" for name, pin in layout["nets"][net][0] if name not in spares][:3]
+            problems.append(f"net {net} of a spare reaches beyond its module: {' '.join(outside) or 'another module'}")
+
     # Find the module centres
     centres = {}
     for module in sorted(contents):
@@ -462,7 +470,9 @@ def check_sizing(check, layout, start, change, masters, kinds, patterns, spares,
         if region is None and name.startswith(ECO_CORE_PREFIX):
             region = "core"
         if region is None:
-            votes = Counter(region_of_name(anchor) or "core" for anchor in anchors[name])
+            # Let only named registers and gates vote, since repair buffers carry flat names
+            votes = Counter(region_of_name(anchor) or "core" for anchor in anchors[name] if "." in anchor) \
+                or Counter(region_of_name(anchor) or "core" for anchor in anchors[name])
             if not votes:
                 problems.append(f"{name} has no anchor, so it has no region")
                 continue

@@ -196,6 +196,7 @@ def main():
               if name not in start and classes.get(component[0], "") not in physical}
     scan_enables = {name for name, (pins, _) in nets.items() if any(pin == "SE" for _, pin in pins)}
     anchors = defaultdict(set)
+    neighbours = defaultdict(set)
     for name, (pins, use) in nets.items():
         if use == "CLOCK" or name in scan_enables:
             continue
@@ -203,6 +204,13 @@ def main():
         for member in members:
             if member in change:
                 anchors[member].update(inst for inst in members if inst in start)
+                neighbours[member].update(inst for inst in members if inst in change and inst != member)
+
+    # Give a cell that meets only other new cells the anchors of those cells
+    for _ in range(4):
+        for name in sorted(change):
+            if not anchors[name]:
+                anchors[name] = set().union(*(anchors[other] for other in neighbours[name]))
     regions = {}
     for name in sorted(change):
         if re.search(r"g_slice\\\[\d+\\\]", name) or name.startswith("eco1_slice"):
@@ -210,7 +218,9 @@ def main():
         elif name.startswith("eco1_identifier"):
             regions[name] = "core"
         else:
-            votes = Counter(region_of(anchor) for anchor in anchors[name])
+            # Let only named registers and gates vote, since repair buffers carry flat names
+            votes = Counter(region_of(anchor) for anchor in anchors[name] if "." in anchor) \
+                or Counter(region_of(anchor) for anchor in anchors[name])
             regions[name] = min(votes.items(), key=lambda item: (-item[1], item[0]))[0] if votes else "core"
 
     # Map the change onto spare kinds
@@ -226,26 +236,36 @@ def main():
         region_anchors[region].update(anchors[name])
     print(f"spare plan: change of {len(change)} cells in {len(need)} regions")
 
-    # Size the module so that the modules in reach of each region rebuild its share
+    # Add modules where a region reaches too few for its share
+    # A module counts for a region if its centre lies within reach of one of the region's anchors, less a module's
+    # spread on both sides. The module with the most anchors in reach is added first.
     module_rows = read_table(args.modules)
-    planned = {row[0]: int(row[2]) for row in module_rows}
-    content = Counter({kind: 1 for kind in planned})
-    in_reach = {}
+    content = {row[0]: int(row[2]) for row in module_rows}
+    reach = args.radius - 2 * args.spread
     for region in sorted(need):
-        points = [centre(components[anchor], sizes) for anchor in region_anchors[region]]
-        in_reach[region] = sum(1 for x, y in chosen
-                               if any(abs(x - px) + abs(y - py) <= args.radius - 2 * args.spread for px, py in points))
-        for kind, count in need[region].items():
-            if kind not in planned:
+        for kind in need[region]:
+            if kind not in content:
                 fail(f"kind {kind} is not in the module table")
-            content[kind] = max(content[kind], math.ceil(count / in_reach[region]))
-        print(f"spare plan: {region} needs {dict(sorted(need[region].items()))} from {in_reach[region]} modules "
-              f"in reach of {len(points)} anchors")
-    print("spare plan: module " + " ".join(f"{kind} {content[kind]}" for kind in planned) +
-          f", {sum(content.values())} cells, {sum(content.values()) * len(chosen)} in all")
-    if content != Counter(planned):
-        fail("the module table does not hold these counts: " +
-             " ".join(f"{kind} {planned[kind]} (needs {content[kind]})" for kind in planned if planned[kind] != content[kind]))
+        points = [centre(components[anchor], sizes) for anchor in region_anchors[region]]
+
+        def anchors_in_reach(point):
+            return sum(1 for px, py in points if abs(point[0] - px) + abs(point[1] - py) <= reach)
+
+        wanted = max(math.ceil(count / content[kind]) for kind, count in need[region].items())
+        found = sum(1 for point in chosen if anchors_in_reach(point))
+        added = 0
+        while found < wanted:
+            best = max((point for point in candidates if point not in chosen),
+                       key=lambda point: (anchors_in_reach(point), -point[1], -point[0]))
+            if anchors_in_reach(best) == 0:
+                fail(f"{region} cannot reach {wanted} modules")
+            chosen.append(best)
+            found += 1
+            added += 1
+        print(f"spare plan: {region} needs {dict(sorted(need[region].items()))}, {wanted} modules in reach of "
+              f"{len(points)} anchors, {added} added")
+    cells = len(chosen) * sum(content.values())
+    print(f"spare plan: {len(chosen)} modules of {sum(content.values())} cells, {cells} in all")
 
     # Write the centres
     with open(args.output, "w") as output:

@@ -14,7 +14,7 @@ keep = ["logic", "netlist", "clock_tree", "pins", "pin_order", "outline", "place
 except = ["spare_*"]
 reason = "the spare modules are the only new cells and nets, with every input on a tie cell of its own module and every output open"
 
-# cells of the spare stage: none moved, removed or resized, and no more than the plan's 42 modules of 13 cells
+# cells of the spare stage: none moved, removed or resized, and no more than the plan's 50 modules of 13 cells
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -29,7 +29,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 546
+max = 650
 
 # timing targets of the changed layout
 [[goal]]

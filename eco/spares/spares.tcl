@@ -56,7 +56,6 @@ set tie_nets {}
 foreach centre $centres {
     lassign $centre module x y
     set members {}
-    set width 0
     foreach entry $module_cells {
         lassign $entry kind cell count inputs
         for {set index 0} {$index < $count} {incr index} {
@@ -65,17 +64,24 @@ foreach centre $centres {
                 error "spares: could not make spare_${module}_${kind}_$index"
             }
             lappend members [list $inst $inputs]
-            incr width [[$inst getMaster] getWidth]
         }
     }
+    # Split the module over two rows, so that it stays near its centre
+    set rows [list [lrange $members 0 [expr {[llength $members] / 2 - 1}]] [lrange $members [expr {[llength $members] / 2}] end]]
     set row_y [expr {[$core yMin] + round((round($y * $dbu) - [$core yMin]) / double($row_height)) * $row_height}]
-    set next_x [expr {[$core xMin] + round((round($x * $dbu) - $width / 2 - [$core xMin]) / double($site_width)) * $site_width}]
-    foreach member $members {
-        set inst [lindex $member 0]
-        $inst setLocation $next_x $row_y
-        $inst setPlacementStatus PLACED
-        incr next_x [[$inst getMaster] getWidth]
-        lappend new_cells $inst
+    foreach row_members $rows row_offset {0 -1} {
+        set row_width 0
+        foreach member $row_members {
+            incr row_width [[[lindex $member 0] getMaster] getWidth]
+        }
+        set next_x [expr {[$core xMin] + round((round($x * $dbu) - $row_width / 2 - [$core xMin]) / double($site_width)) * $site_width}]
+        foreach member $row_members {
+            set inst [lindex $member 0]
+            $inst setLocation $next_x [expr {$row_y + $row_offset * $row_height}]
+            $inst setPlacementStatus PLACED
+            incr next_x [[$inst getMaster] getWidth]
+            lappend new_cells $inst
+        }
     }
 
     # Tie every input to the module's own tie cells
