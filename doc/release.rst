@@ -14,6 +14,13 @@ and the scan program's chain lengths (the integration notes' Release 2.1
 section). Release 2.0 and the three-channel release 1.1 stay as they are, and
 ``make x4-signoff`` still builds release 2.0 byte for byte.
 
+The EVENTS register and the new ID were specified in the interface and the
+specification and reviewed before the patch was written (review cases DR-56
+to DR-64). CI covers the release with the patched bench on the RTL and the
+ECO on release 2.0's routed database, with its router violation, slack and
+equivalence checks and its views. Its scan shift and reset checks run in
+``make x4-eco1-signoff``, not in CI.
+
 Contents
 --------
 
@@ -25,9 +32,13 @@ reset-check changes       ``eco/eco1/``, applied to a copy by ``make
                           VARIANT=x4_eco1 sources``
 ECO stage                 ``eco/eco1/eco.tcl``, ``eco/eco1/eco_hold.tcl`` and
                           the layout patch ``eco/eco1/layout_patch.v``, run by
-                          ``make x4-eco1-eco``
+                          ``make x4-eco1-eco`` through the make include
+                          ``eco/eco1/eco.mk``
 Sign-off configuration    ``signoff/dinant_dmp_x4_eco1.toml``, with the locked
-                          four-channel limits and a frozen start
+                          four-channel limits, a frozen start and the ECO's
+                          goals
+Planted fault             ``events_clear_wins``, which lets a clear win over an
+                          event in the same cycle
 Abstract, timing models,  ``views/x4_eco1/``
 SDC and pin table
 Clock report              ``runs/x4_eco1_clock_report.txt``
@@ -69,7 +80,13 @@ Known limitations
 
 * The power over the steady traffic alone is 284.0 mW, above the 230 mW
   judged on the whole workload.
-* Four mutants in release 2.0's logic survive the bench, as the README lists.
+* Four mutants in release 2.0's logic survive the bench (No. 8 and 27 of all
+  modules, No. 92 and 111 of control logic, in ``runs/x4-eco1.rst``). They got
+  no better test in this release. The one mutant drawn in the EVENTS logic was
+  caught.
+* The bench aims a write at an event's exact cycle on the GMP bit of channels
+  0 and 3 only. A core reset in the same cycle as an event is checked by the
+  reads after it, not aimed at that cycle.
 * The limitations of release 2.0 hold otherwise.
 
 Release 2.0
@@ -122,6 +139,11 @@ Insertion, latest sink              331.9 ps              334.5 ps
 * The ports, registers, pin order and cycle timing are those of release 1.1.
   Each tributary's pins are centred in its band of 68.58 um, and the pin table
   gives every position.
+* CI covers the derivative with its bench on the RTL, its flow through routing
+  with the early sign-off, and its scan shift and reset checks. The timing
+  model check of its views runs only in ``make x4-signoff``.
+* The three-channel block shares the changed tree scripts, and its routed
+  layout was rebuilt byte-identical to release 1.1's.
 
 Sign-off
 --------
@@ -131,13 +153,18 @@ x4-signoff`` in 2,709 s, and the release run of the sign-off command then
 gave ``SIGNOFF PASS`` with 31 checks passed, nothing open and each of the
 seven planted faults caught. A first release run had stopped four fault runs
 before they simulated, on a full disk. The run record is
-``runs/release-2.0.rst``.
+``runs/release-2.0.rst``, and the figures against every target are in the
+x4-signoff-2 record (``runs/x4-signoff-2.rst``), which made them.
 
 Known limitations
 -----------------
 
 * The power over the steady traffic alone was 281.8 mW on the first
   four-channel layout, above the 230 mW judged on the whole workload.
+* The tree's correction table comes from the x4-tree-3 layout and moves by
+  1.6 ps RMS when drawn from the signed-off layout. The 37 hold cells on
+  transcoder-to-checker paths are not needed on the extracted wires and were
+  left in place (``runs/x4-tree-balance.rst``).
 * The limitations of release 1.1 hold otherwise.
 
 Release 1.1
@@ -149,6 +176,13 @@ workload, and with the framer inputs' excess hold delay removed. The ports,
 the registers, the pin order and positions, the outline and the cycle timing
 of the interface are those of release 1.0, so a top that integrates release
 1.0 takes release 1.1 with its new views.
+
+The RTL was frozen at commit b5e8a00 and changed once after the freeze, at
+commit c97ea47, to gate the macro clocks. Release 1.0 drew 316.8 mW on the
+workload, 190 mW of it in the macros' free-running clock pins. The testbench
+was locked for this change. The layout is the one that the flow of commit
+56a33bb builds, signed off in the gated-macro-clocks run and recorded in
+``runs/signoff.csv`` at commit dc5c33f under ``dinant_dmp``.
 
 Changes
 -------
@@ -169,6 +203,9 @@ timing model
   write enable and their ``rclk`` from a gate enabled by the aligner's read
   decision (the specification's Macro clocks section). The macros see a clock
   edge only when they are written or read, and in every cycle in scan shift.
+  An assertion stops a simulation on an access that its gate would miss.
+  Power on the workload fell to 163.6 mW against the specification's 200 mW,
+  which sign-off holds as a goal.
 * The committed views (LEF, Liberty at SS, TT and FF, SDC) are rebuilt. The
   Liberty's power and timing changed, the pin table did not.
 * The integration notes give the port budgets in the terms of the
@@ -182,9 +219,11 @@ A clean checkout of commit ee47073 with an empty build folder passed ``make
 signoff`` in 2,232 s, and the release run of the sign-off command then gave
 ``SIGNOFF PASS`` with 31 checks passed and nothing open (frozen, antenna and
 levels do not apply). The goals, the power of 163.6 mW against 200 mW among
-them, were met, and each of the seven planted faults failed the bench run
-named for it. The run record is ``runs/release-1.1.rst``, and the main figures
-are in the README.
+them, were met, and each of the seven planted faults (``tests/faults/``)
+failed the bench run named for it. One of them cuts the read gate's enable to
+block reads, which the assertion catches. The run record is
+``runs/release-1.1.rst``, and the figures against every target are in the
+gated-macro-clocks record (``runs/gated-macro-clocks.rst``), which made them.
 
 Known limitations
 -----------------
@@ -193,12 +232,16 @@ Known limitations
   and is an estimate. It now follows the traffic: the workload run carries
   traffic in about half of its cycles, and over its steady traffic alone the
   block draws 211.4 mW, above the 200 mW target, which is judged on the whole
-  run.
-* A stuck enable of a macro clock gate is not observable in scan.
+  run (review case DR-28). Each payload word fills parts of two store words,
+  so a bank's write clock pulses in almost half of the cycles while traffic
+  runs.
+* A stuck enable of a macro clock gate is not observable in scan, as the
+  macros' own inputs are not (review case DR-34).
 * Nothing checks in simulation that a disabled slice keeps its macro clock
-  gates closed.
-* One mutant survives the testbench (the second write word's enable held on
-  with an empty mask), as in release 1.0.
+  gates closed. It rests on the data path's reset state (review case DR-32).
+* One mutant survives the testbench (No. 91, the second write word's enable
+  held on with an empty mask), which no simulation can show. It is release
+  1.0's No. 92 under a new number.
 * The limitations of release 1.0 below hold otherwise, except that the power,
   the clock window and the port skew now have the figures above.
 
@@ -216,15 +259,25 @@ Contents
 ========================  ====================================================
 Item                      Where
 ========================  ====================================================
-RTL and testbench         ``rtl/``, ``tb/``, ``tests/``, ``model/``
-Constraints by mode       ``constraints/``
-Synthesis, floorplan,     ``flow/``, ``tools/``, the Makefile
-scan, grid, placement,
-clock tree, routing and
-repair scripts
-Sign-off configuration    ``signoff/``
-Specification, interface  ``doc/``
-and integration notes
+RTL                       ``rtl/``, one module per file
+Testbench and models      ``tb/``, with the simulation models of the macro and
+                          the clock gate, and ``model/``, the reference model
+                          and the case generator
+Tests                     ``tests/``: the generated cases (``tests/cases/``),
+                          the channel-count test, the scan and reset check
+                          benches and the release faults
+Constraints by mode       ``constraints/``, the SDC of the functional and
+                          shift modes
+Synthesis, floorplan,     ``flow/`` (the flow settings and the floorplan, pin,
+scan, grid, placement,    macro, power, scan and report scripts), ``tools/``
+clock tree, routing and   (the tool command lines, the synthesis script and
+repair scripts            the tool notes), the Makefile
+Own checks                ``scripts/``
+Sign-off configuration    ``signoff/``, with the specification's limits
+Runs                      ``runs/``, the table of runs and their records
+Specification, interface  ``doc/``, with the review table of the
+integration notes and     architecture and of each later change
+review table
 Pin order and table       the integration notes' Pins section,
                           ``views/dinant_dmp_pins.csv``
 Abstract and timing       ``views/dinant_dmp.lef``, ``views/dinant_dmp_SS.lib``,
@@ -236,14 +289,24 @@ GDS, netlist and SPEF     built by ``make views`` into ``build/views``
 
 The committed views are generated by ``make views`` and proved equal to the
 ones that the committed flow builds by the sign-off command's rebuilt check.
+The faults that a release run plants are in ``tests/faults/``.
 
 Configuration
 -------------
 
 ``NUM_CHANNELS`` = 3, with 24 register-file macros (four banks of two in each
-slice). The fourth tributary's pins are kept in place, its inputs are ignored
-and its outputs are 0. The outline is 158.922 x 254.340 um, fixed at RTL
-freeze (commit b5e8a00).
+slice). Four slices synthesized to 109,072 cells, a third over the planned
+size and at the edge of what sign-off fits in one level, while three gave
+82,733, the count nearest the planned 82,000 (``runs/first-synthesis.rst``).
+The tester therefore checks three tributaries at a time. The fourth
+tributary's pins are kept in place, its inputs are ignored and its outputs
+are 0.
+
+The outline of 158.922 x 254.340 um (core 154.602 x 250.020 um), the south
+strip of 40 rows and the pin order and positions are flow settings, fixed at
+RTL freeze (commit b5e8a00). The floorplan script stops on a netlist that no
+longer fits them. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
 
 Sign-off
 --------
@@ -251,8 +314,12 @@ Sign-off
 A clean checkout with an empty build folder passed ``make signoff``, and the
 release run of the sign-off command then gave ``SIGNOFF PASS`` with 31 checks
 passed and nothing open (frozen, antenna and levels do not apply). Every
-planted fault of the design failed the bench run named for it. The run
-record is ``runs/release-1.0.rst``, and the main figures are in the README.
+planted fault of the design failed the bench run named for it. Flat timing
+across a hierarchy does not apply, because the block is one flat level with
+no hardened partition inside it, and the levels check is not applicable for
+the same reason. The run record is ``runs/release-1.0.rst``, and the figures
+of the layout are in the fixed-outline-and-pins record
+(``runs/fixed-outline-and-pins.rst``), which made them.
 
 Known limitations
 -----------------
@@ -275,7 +342,9 @@ Known limitations
   occupancy that no traffic reaches.
 * A fault that lets the core acknowledge an access whose request fell first
   (review case DR-6) failed no bench run when tried, because a register reset
-  keeps the request low for longer than the longest access.
+  keeps the request low for longer than the longest access. The abort path
+  runs, but its absence does not show at the ports. The fault is not among
+  the release faults.
 * The clock window is 55.0 ps at SS against 60 ps, and the port registers lie
   up to 24.7 ps from the mean arrival against the 20 ps that the port budgets
   take, both within their limits.

@@ -212,6 +212,87 @@ One figure got worse. The SLVT share rose from 2.64% to 4.18%, well inside
 of slice 1's store, 6.2 ps short in release 1.0), and the repairs after the
 tree and after global routing swapped more cells to SLVT to close it.
 
+Targets and results
+-------------------
+
+These are the figures of release 1.1, the three-channel block, against every
+target. Where the run is not this one, the last column names it. Figures that
+rest on the macros' typical-only view (macro paths, macro power and the IR
+drop) are estimates.
+
+=================================  ======================  ========================  ====================
+Target (the specification's)       Limit                   Measured                  Run
+=================================  ======================  ========================  ====================
+Core clock setup, SS               678 ps, 20 ps           +18.9 ps worst slack      this run,
+                                   uncertainty                                       sign-off slack
+Hold, SS to FF, both modes         8 ps uncertainty        +7.9 ps worst slack       this run,
+                                                           (FF, both modes)          sign-off slack
+Scan shift at 200 MHz, 32 chains   5 ns                    +609.4 ps setup, all 32   this run,
+                                                           chains shift end to end   sign-off slack, scan
+                                                                                     shift check
+Port budgets                       250 / 340 / 2200 ps     met, port-register        this run,
+                                                           skew 23.0 ps (33.9)       sign-off sdc, clocks
+Clock skew over flip-flops and     60 ps                   49.1 ps at SS,            this run,
+SRAM clock pins                                            43.6 ps at FF             clock check
+Insertion delay                    at most 380 ps          331.9 ps at SS            this run,
+                                                                                     clock check
+Hold buffers                       under 7% of cell area   4.58%                     this run,
+                                                                                     cell-share check
+SLVT share                         at most 25% of cells    4.18%                     this run,
+                                                                                     cell-share check
+Outline, fixed at RTL freeze       1.6 : 1 at 58%,         1.600 : 1 at 57.5%,       this run,
+                                   40,419 to 40,421 um2    40,420.2 um2              floorplan check,
+                                                                                     sign-off goals
+Pin sides and order                framer west, analyzer   fixed order, pin table    this run,
+                                   east, register port     in ``views/``             floorplan check
+                                   and scan south, clock
+                                   north-west
+Routing layers                     signals M1 to M7,       as required               this run,
+                                   power M8 and M9                                   floorplan check
+Static IR drop, 3 mW per SRAM      3% per rail             0.97% VDD, 1.14% VSS      this run,
+                                                                                     sign-off ir
+Power at SS on the workload        200 mW (estimate        163.6 mW, and 211.4 mW    this run,
+                                   123 mW)                 over its steady traffic   sign-off power,
+                                                                                     steady-power probe
+Output rate per channel            1.5625 G blocks/s       2.7556 G blocks/s         bench, workload
+Latency                            12 cycles plus fill     11 cycles plus fill       bench, latency
+SRAM clock report, SS and FF       hold closed, lead       worst hold 12.6 ps, lead  this run,
+                                   -15 to +30 ps           -6.1 to +11.6 ps at SS,   clock report
+                                                           +8.8 to +26.3 ps at FF
+Timing model against the netlist   within the derived      all 24 groups, worst      this run,
+                                   tolerance               0.75 ps (3.99 ps)         model check
+Slices and SRAMs                   4 slices, 32 SRAMs      3 slices, 24 SRAMs        first-synthesis
+                                   planned
+Cells                              about 82,000            82,463 synthesized,       sign-off size and
+                                                           99,239 routed             placement
+DRC, LVS, routing                  clean                   clean, 0 router           this run,
+                                                           violations                sign-off
+=================================  ======================  ========================  ====================
+
+The power target is judged on the whole workload run, about half of which
+carries traffic.
+
+Notes of the run
+----------------
+
+The whole run covered the functional and shift modes at SS, TT and FF, and
+every own check passed on the routed layout: the scan shift through all 32
+chains of the placed and the routed netlist, the four-state reset check, the
+clock window and insertion, the cell shares, the floorplan check with the pin
+order, the clock report with the SRAM lead range, and the timing model check.
+``tb/pending`` was empty. The bench ran its twelve runs on the RTL and on
+both netlists. Coverage was 99.7% of lines and 99.1% of branches, and the
+mutants caught were 30 of 30 drawn over all modules and 19 of 20 in control
+logic.
+
+The DRC deck ran on 84 of the die's 416 windows, which the command draws, and
+80,809 markers lie in the 13 rules that stock blocks break too. The RTL
+comparison rests 113 of 62,766 compare points (CRC registers) on 20,000
+random cycles, while the equivalence check proved the final netlist in full.
+The macros are black boxes taken as their LEF pins in DRC and LVS. The
+antenna check does not apply, because the kit has no antenna rules, and the
+router's own antenna check found none.
+
 Not run here: the release faults, which the sign-off command plants only at a
 release, and the record check, which this run wrote rather than compared. The
 power goal was added to the configuration after this run, and the release run

@@ -51,10 +51,15 @@ Cells                                  at most 164,000         108,982
                                                                synthesized,
                                                                128,259 routed
 Routed utilisation                     58%                     58.1%
+Aspect ratio                           1.6 : 1                 1.601 : 1
 Die area                               52,534.7 to 52,536.7    52,535.7 um2
 Power on the workload                  230 mW                  214.0 mW
 Static IR drop                         3% per rail             1.37% VDD,
                                                                1.23% VSS
+Output rate per channel                1.5625 G blocks/s       2.7556 G blocks/s
+                                                               on each of the
+                                                               four channels
+Bench on the RTL and netlists          pass                    pass
 Router violations, DRC, LVS            clean                   0, pass, pass
 =====================================  ======================  ===================
 
