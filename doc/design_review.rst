@@ -774,3 +774,99 @@ the documents before the ECO was built.
      - The specification gives each chain's length after the ECO and the
        longest shift.
      - Own scan shift check
+
+
+Spare cells
+===========
+
+The spare plan of release 2.2 was reviewed from the requirements, the
+specification and the plan by a reader who had no part in them, against the
+first spare layout (42 modules of 13 cells) and release 2.1's layout. Each
+case below was fixed in the plan, the scripts or the documents before the
+release was built, or is listed as open with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-65
+     - high
+     - Repair buffers with flat names voted their change cells into the core,
+       so the core's anchors reached y = 192 um and ten modules counted for
+       it. The identifier decode (x 68 to 75 um, y 21 to 25 um) needs nine
+       NAND2 terms and had two modules within 40 um. Counted one new cell to
+       one spare near its own anchors, only 218 of the 319 needs were met.
+     - Only named start cells vote, and the plan adds modules where a
+       region reaches too few for its most demanding kind (seven for the
+       core, one for slice 2, 50 modules). The one-to-one case is not met and
+       is listed as open, because the sizing case counts each region's
+       spares together.
+     - Own spare check (sizing), plan log
+   * - DR-66
+     - high
+     - A spare flip-flop's clock tied low leaves an unclocked register pin,
+       which the timer reports on a six-cell netlist, and sign-off's
+       ``constrained`` check asks for a clean setup check.
+     - The clock stays tied, as the plan asks. Sign-off's ``constrained``
+       and ``clocks`` checks are run on the spare layout and decide.
+     - Sign-off ``constrained``, ``clocks``
+   * - DR-67
+     - high
+     - The flow's own report gives release 2.1 a setup slack of +16.8 ps at
+       SS, under the +20 ps goal, and the spare stage may not resize a start
+       cell.
+     - None needed. Sign-off's extraction gave release 2.1 +25.2 ps
+       (x4-eco1), and the spare stage changes no start path.
+     - Sign-off ``slack`` and goals
+   * - DR-68
+     - medium
+     - A later fix of a read-data bit rebuilt from LVT spares up to 36.6 um
+       from the register adds about 70 ps to a path with +16.8 ps in the
+       flow's report, where release 2.1 used an SLVT gate on the register.
+     - None in the plan, which sizes by count and distance. A fix is timed
+       when it is made, and the integration notes say to take the nearest
+       module on such a path.
+     - Listed as open
+   * - DR-69
+     - medium
+     - Every spare flip-flop stands within 1.1 um of a gated-clock sink, and
+       the nearest ungated ``clk_core`` leaf lies up to 58.2 um away, which a
+       register-type fix on the free clock would have to reach.
+     - None in the plan. The integration notes say that a fix takes a leaf
+       of the clock that it needs and checks the window again.
+     - Listed as open
+   * - DR-70
+     - low
+     - Modules were set in one row 5.4 um wide and spread over up to 10 rows,
+       and one flip-flop ended 7.2 um from its centre, against the 2 um
+       allowance.
+     - Modules are set in two rows. The specification says that crowded
+       rows spread a module, and the spare check measures every distance on
+       the routed layout.
+     - Own spare check (distance)
+   * - DR-71
+     - low
+     - The specification measured 36 um to a bin's far corner, the code to
+       its centre.
+     - The specification gives the code's rule, 36 um to the bin's centre
+       and 38 um to every cell.
+     - None
+   * - DR-72
+     - low
+     - A start cell moved onto a spare's tie net passed the spare check, and
+       the frozen table's exception matches the tie nets' names.
+     - The spare check fails on a spare's net that reaches beyond its
+       module, as its wiring case shows.
+     - Own spare check (modules)
+   * - DR-73
+     - low
+     - Nothing bounds the claim that only the tie nets are routed, while the
+       router's first pass met 104 violations on M2 and moved neighbours.
+     - The run record gives sign-off's count of rerouted nets. It has no
+       bound, because the router repairs neighbours' segments.
+     - Sign-off ``frozen`` figures

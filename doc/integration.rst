@@ -344,6 +344,50 @@ into the tester's shift program. The figures come from the ECO's sign-off
 run (x4-eco1).
 
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with 650 spare cells in 50 modules, for fixes made
+after tape-out with metal and via masks alone. The function, the ports, the
+register map, the scan chains and the clock tree are those of release 2.1.
+Its views are in ``views/x4_spares/`` and ``build/x4_spares/views/``, written
+by ``make x4-spares-views``.
+
+=====================================  ======================================
+Item                                   Release 2.2 against release 2.1
+=====================================  ======================================
+Abstract (LEF) and pin table           identical
+Ports, register map and scan chains    identical
+Timing models and SDC                  rebuilt from the layout. The tie nets'
+                                       routing moved some neighbours' wires,
+                                       which changes arcs by fractions of a
+                                       picosecond
+Spare table                            ``dinant_dmp_spares.csv``: each spare
+                                       cell's name, kind, cell, module, origin
+                                       and orientation, and its module's
+                                       centre
+Power                                  SPARE_POWER
+=====================================  ======================================
+
+Replace release 2.1's views by these as a whole. The figures come from the
+sign-off run of release 2.2 (x4-spares).
+
+To use a spare in a metal-only fix, take the module nearest the cells that
+the fix connects, by the spare table. Cut each input that the fix needs off
+the module's tie net (``spare_<module>_low`` or ``spare_<module>_high``) and
+wire it to the fix's nets, and wire the output to its loads. Keep every other
+input on its tie. A spare flip-flop also needs a clock: take a leaf net of the
+clock that the fix runs on, gated or free as the function asks, and the scan
+enable of a neighbour, and either leave it off the chains with its scan input
+tied or stitch it into a neighbour's chain and give the tester the new
+length. Every cell, the fill and the base layers stay where they are, so the
+fix routes only the changed nets, by the same incremental flow as the spare
+stage, and is then timed again in both modes. A spare that drives a path
+with little slack (the read-data bits of the register node have about +17 ps
+at SS) should come from the nearest module, because a spare 30 um or more
+away adds tens of picoseconds of wire.
+
+
 Fixed and provisional items
 ===========================
 
