@@ -47,3 +47,19 @@ dinant_dmp_x4_eco1,setup_slack_ns,0.025189
 dinant_dmp_x4_eco1,synth_cells,108826
 dinant_dmp_x4_eco1,timed_endpoints,114590
 dinant_dmp_x4_eco1,wire_length_um,969709
+dinant_dmp_x4_spares,bench_gblocks_per_s,2.7556
+dinant_dmp_x4_spares,bench_steady_end_ns,3511.7
+dinant_dmp_x4_spares,bench_steady_start_ns,959
+dinant_dmp_x4_spares,cell_area_um2,20074.6
+dinant_dmp_x4_spares,core_area_um2,50519
+dinant_dmp_x4_spares,die_area_um2,52535.7
+dinant_dmp_x4_spares,excepted_endpoints,372
+dinant_dmp_x4_spares,exceptions,10
+dinant_dmp_x4_spares,hold_slack_ns,0.00991
+dinant_dmp_x4_spares,max_delays_ns,5.878
+dinant_dmp_x4_spares,period_ns,0.678
+dinant_dmp_x4_spares,power_mw,212.756
+dinant_dmp_x4_spares,setup_slack_ns,0.025188
+dinant_dmp_x4_spares,synth_cells,108826
+dinant_dmp_x4_spares,timed_endpoints,114590
+dinant_dmp_x4_spares,wire_length_um,970175

@@ -121,11 +121,23 @@ row $sinks "#spef_warnings" $spef_warnings
 row $sinks "#unannotated_drivers" $unannotated
 row $sinks "#partly_unannotated_drivers" $partial
 set flops 0
+set tied_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_name} continue
+
+    # Leave out spare flip-flops, whose clock pin stands on a tie cell
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] == 1 && [regexp {^TIE(LO|HI)} [get_property [get_cells -of_objects $drivers] ref_name]]} {
+            incr tied_flops
+            continue
+        }
+    }
     row $sinks flop [clock_names $pin] [get_full_name $pin] {*}[arrivals $pin]
     incr flops
 }
+row $sinks "#tied_clock_flops" $tied_flops
 set macros [get_cells -hierarchical -filter "ref_name == $macro_name"]
 foreach macro $macros {
     foreach name $macro_clocks {
@@ -137,7 +149,7 @@ foreach macro $macros {
 }
 close $sinks
 file rename -force $::env(OUTPUT)/sinks.tsv.new $::env(OUTPUT)/sinks.tsv
-say "recorded $flops flip-flop and [expr {2 * [llength $macros]}] SRAM clock pins"
+say "recorded $flops flip-flop and [expr {2 * [llength $macros]}] SRAM clock pins, left out $tied_flops spare flip-flops with a tied clock"
 
 # Record the macros' launching and capturing registers and worst paths
 set paths [open $::env(OUTPUT)/paths.tsv.new w]

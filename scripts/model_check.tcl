@@ -117,12 +117,26 @@ if {$view eq "netlist"} {
     # A SPEF that fails to load leaves every driver unannotated, and one of another layout leaves some nets in part.
     # The log is not captured, because with_output_to_variable drops a read_spef that names a script variable.
     with_output_to_variable annotation_log {
-        report_parasitic_annotation
+        report_parasitic_annotation -report_unannotated
     }
     if {![regexp {Found (\d+) unannotated drivers} $annotation_log -> unannotated]
         || ![regexp {Found (\d+) partially unannotated drivers} $annotation_log -> partial]} {
         error "cannot read the parasitic annotation report"
     }
+
+    # Leave out open outputs, such as unused carries and the spare cells' outputs, which have no net to annotate
+    set open_outputs 0
+    set listing [regexp -inline {Found \d+ unannotated drivers\.(.*)Found \d+ partially} $annotation_log]
+    foreach name [split [lindex $listing 1] \n] {
+        set name [string trim $name]
+        if {$name eq ""} continue
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+            incr open_outputs
+        }
+    }
+    set unannotated [expr {$unannotated - $open_outputs}]
+    say "$open_outputs open outputs left out of the annotation count"
     set nets [llength [get_nets *]]
     if {$partial > 0 || $unannotated > $nets / 100} {
         error "$unannotated of $nets drivers unannotated and $partial in part by $spef"
