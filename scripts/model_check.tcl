@@ -131,7 +131,7 @@ if {$view eq "netlist"} {
         set name [string trim $name]
         if {$name eq ""} continue
         set pin [get_pins -quiet $name]
-        if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+        if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
             incr open_outputs
         }
     }
