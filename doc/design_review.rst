@@ -813,8 +813,10 @@ release was built, or is listed as open with its reason.
        which the timer reports on a six-cell netlist, and sign-off's
        ``constrained`` check asks for a clean setup check.
      - The clock stays tied, as the plan asks. Sign-off's ``constrained``
-       and ``clocks`` checks are run on the spare layout and decide.
-     - Sign-off ``constrained``, ``clocks``
+       and ``clocks`` checks passed on the spare layout (x4-spares), and the
+       own floorplan, scan shift and clock checks leave a flip-flop whose
+       clock stands on a tie cell out of their counts.
+     - Sign-off ``constrained``, ``clocks``, own clock check
    * - DR-67
      - high
      - The flow's own report gives release 2.1 a setup slack of +16.8 ps at

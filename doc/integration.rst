@@ -366,7 +366,9 @@ Spare table                            ``dinant_dmp_spares.csv``: each spare
                                        cell's name, kind, cell, module, origin
                                        and orientation, and its module's
                                        centre
-Power                                  SPARE_POWER
+Power                                  212.8 mW on the workload, against
+                                       212.7 mW. The spares add 6.8 uW of
+                                       leakage at SS and switch nothing
 =====================================  ======================================
 
 Replace release 2.1's views by these as a whole. The figures come from the
