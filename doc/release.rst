@@ -2,6 +2,86 @@
 Dinant-DMP releases
 ===================
 
+Release 2.2
+===========
+
+Release 2.2 of Dinant-DMP is commit fd2927a, the tape-out database of the
+four-channel derivative. It is release 2.1 with 650 spare cells in 50 modules
+spread over the rows, for fixes made after tape-out with metal and via masks
+alone. The function, the pins, the register map, the scan chains and the
+clock tree are those of release 2.1, and no cell of it moved or changed.
+Releases 2.0 and 2.1 still build byte for byte, and ``make
+x4-spares-signoff`` checks both before it adds the spares.
+
+The spare plan was specified and reviewed before the release was built
+(review cases DR-65 to DR-73). The release also closes three findings of
+release 2.1. Its bench patch (``eco/spares/tb.patch``) kills mutants No. 27
+and 111, and ``runs/x4-spares-mutants.rst`` argues why no port shows No. 8,
+90 and 92. The reset check of every release's target now runs on that
+release's final netlist and names it in its log. The README is short, and
+each release's narrative is here and in the run records.
+
+Contents
+--------
+
+========================  ====================================================
+Item                      Where
+========================  ====================================================
+Spare module and plan     ``eco/spares/module.tsv``,
+                          ``eco/spares/change_map.tsv`` and
+                          ``scripts/spare_plan.py``
+Spare stage               ``eco/spares/start.tcl`` and
+                          ``eco/spares/spares.tcl``, run by ``make
+                          x4-spares-spares`` through ``eco/spares/eco.mk``
+Spare check               ``scripts/check_spares.py``, run by ``make
+                          x4-spares-spare-check``
+Bench patch               ``eco/spares/tb.patch``, applied after release 2.1's
+                          patches by ``make VARIANT=x4_spares sources``
+Sign-off configuration    ``signoff/dinant_dmp_x4_spares.toml``, with the
+                          locked four-channel limits, a frozen start and the
+                          stage's goals
+Abstract, timing models,  ``views/x4_spares/``
+SDC, pin, spare tables
+GDS, netlist and SPEF     built by ``make x4-spares-views`` into
+                          ``build/x4_spares/views``
+========================  ====================================================
+
+Against release 2.1
+-------------------
+
+The layout's figures are those of release 2.1, apart from the cells: setup
++25.2 ps, hold +9.9 ps at FF, port skew 16.7 ps, clock window 32.8 / 22.9 ps
+and insertion 337.6 ps. The spares add 650 cells (72.9 um2) and 6.8 uW of
+leakage at SS, and the workload's power is 212.8 mW against 212.7 mW. The
+mutants check catches 29 of 30 and 18 of 20, against 28 and 18.
+
+Sign-off
+--------
+
+A clean checkout of commit 46f8c49 with an empty build folder passed the
+sign-off command in ``make x4-spares-signoff`` with ``SIGNOFF PASS`` (30
+checks), and three own checks then failed on the spare flip-flops and open
+outputs. Commits 283ea1e and fd2927a fixed the checks, and every own check
+passed on the same build. The release run of the sign-off command on commit
+283ea1e gave ``SIGNOFF PASS`` with 32 checks passed, nothing open and each
+of the eight planted faults caught. The run records are ``runs/x4-spares.rst`` and
+``runs/release-2.2.rst``.
+
+Known limitations
+-----------------
+
+* The sizing case counts each region's spares together. Release 2.1's
+  change could not be rebuilt with one spare for each new cell within 40 um
+  of that cell's own anchors.
+* Spares for a read-data bit or a register on the free clock can stand 30 to
+  58 um from where the fix needs them, which costs timing that a fix must
+  check (DR-68, DR-69).
+* Mutants No. 8, 90 and 92 survive, argued as not observable at the ports.
+* The steady-traffic power (284.0 mW in release 2.1) was not measured again,
+  and the spares do not switch.
+* The limitations of release 2.1 hold otherwise, apart from its mutants.
+
+
 Release 2.1
 ===========
 

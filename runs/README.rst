@@ -40,6 +40,8 @@ x4-eco1 (read gates)        ECO          +30.5     0         +6.6      n/a      
 x4-eco1 (set gates)         ECO          -54.9     n/a       +10.0     n/a       0      n/a
 x4-eco1                     sign-off     +25.2     0         +9.9      n/a       0      28,990
 release-2.1                 release      +25.2     0         +9.9      n/a       0      28,990
+x4-spares                   sign-off     +25.2     0         +9.9      n/a       0      29,063
+release-2.2                 release      +25.2     0         +9.9      n/a       0      29,063
 ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 The first four-channel rows are in the record ``x4-signoff.rst``. Its trial
@@ -52,7 +54,9 @@ The whole sign-off of that layout is ``x4-signoff-2.rst``. The ``x4-eco1``
 rows are the ECO of release 2.1 in ``x4-eco1.rst``, the first and the third
 timed by the layout tool's own extraction and the second by the sign-off
 command's slack check. An ECO has no global route of its own, so they give no
-overflow.
+overflow. The ``x4-spares`` row is release 2.2's spare stage in
+``x4-spares.rst``, and ``x4-spares-mutants.rst`` gives its bench's answer to
+the surviving mutants.
 
 The picture ``placed.png`` is made from the placed layout by ``make picture``,
 and ``routed.png`` the same way from the final layout's picture.
@@ -60,6 +64,9 @@ and ``routed.png`` the same way from the final layout's picture.
 same for the four-channel layout (``make x4-picture``, ``make x4-layout-checks``).
 ``x4_eco1_routed.png``, ``x4_eco1_cells.png`` (the new cells marked) and
 ``x4_eco1_clock_report.txt`` are those of release 2.1 (``make x4-eco1-picture``,
-``make x4-eco1-layout-checks``).
+``make x4-eco1-layout-checks``). ``x4_spares_routed.png``,
+``x4_spares_cells.png`` (the spares marked) and ``x4_spares_clock_report.txt``
+are those of release 2.2 (``make x4-spares-picture``, ``make
+x4-spares-layout-checks``).
 ``clock_report.txt`` is written by ``make clock-report``, and ``signoff.csv``
 by the sign-off command's ``--record``.

@@ -78,12 +78,17 @@ The equivalence checker proved the final netlist equal to the patched RTL
 their lengths and order, and leaves the 50 spare flip-flops out because
 their clock, scan enable and scan input stand on tie cells. The reset check
 ran on the final netlist, ``build/x4_spares/route/final/dinant_dmp.v``.
+Release 2.1's reset check, which its own target had run on the patched RTL's
+synthesized netlist, was run again with ``make VARIANT=x4_eco1 x-check`` on
+its final netlist (``build/x4_eco1/route/final/dinant_dmp.v``, the one whose
+checksum ``eco/spares/release21.md5`` holds) and passed.
 
 Sign-off
 --------
 
 A clean checkout of commit 46f8c49 with an empty build folder ran ``make
-x4-spares-signoff SIGNOFF_RECORD=--record``. It rebuilt releases 2.0 and 2.1
+x4-spares-signoff SIGNOFF_RECORD=--record``, which took 7,358 s and ended
+with exit 2 because of the own checks below. It rebuilt releases 2.0 and 2.1
 with their checksums matched, and gave a layout byte for byte equal to the
 one built while the stage was developed (DEF 12a8602e..., netlist
 a8fad824...). The sign-off command gave ``SIGNOFF PASS`` with 30 checks
@@ -104,9 +109,13 @@ Three own checks failed after it on the spares: the clock check and the clock
 report found no clock at a spare flip-flop, and the timing model check counted
 the 550 open spare outputs, beside 1,316 unused carry outputs, as
 unannotated drivers. Commit 283ea1e leaves flip-flops with a tied clock and
-outputs without a net out of those counts. The three checks were then run
-again on the same build and passed, with the scan shift, reset, cell share
-and floorplan checks passing in the first run.
+outputs without a net out of those counts, and fd2927a mends the model
+check's test for a missing net. The model check now leaves out 552 such
+outputs, the spares' among them, and counts 1,314 unannotated drivers
+against its bound of 1,329 (1% of the nets). The unused carries, whose names
+are escaped, are still counted, as in release 2.1. The three checks were then run again on the
+same build with those scripts and passed, while the scan shift, reset, cell
+share and routed floorplan checks had passed in the first run.
 
 ================================  ==================  ==================
 Figure (SS unless named)          Release 2.1         Release 2.2
