@@ -25,7 +25,7 @@ MODEL_CHECK_MODELS = $(foreach corner,$(MODEL_CHECK_CORNERS),\
 # Keep the including Makefile's default goal
 layout_checks_default_goal := $(.DEFAULT_GOAL)
 
-.PHONY: layout-checks clock-check cell-share clock-report layout-timing-inputs model-check
+.PHONY: layout-checks clock-check cell-share clock-report layout-timing-inputs model-check model-check-lost-nets
 .DELETE_ON_ERROR:
 
 # Fail on a missing input
@@ -107,5 +107,10 @@ layout-checks:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) model-check || status=1; \
 	if [ $$status -eq 0 ]; then echo "layout checks: PASS"; else echo "layout checks: FAIL"; fi; \
 	exit $$status
+
+# Model check on a SPEF with five nets taken out, which must fail
+model-check-lost-nets:
+	MODEL_CHECK_VIEWS=$(MODEL_CHECK_VIEWS) CASE_BUILD=$(BUILD_ROOT)/checks/model_check_lost_nets \
+		sh tests/cases/model_check/lost_nets.sh
 
 .DEFAULT_GOAL := $(layout_checks_default_goal)

@@ -119,29 +119,48 @@ if {$view eq "netlist"} {
     with_output_to_variable annotation_log {
         report_parasitic_annotation -report_unannotated
     }
-    if {![regexp {Found (\d+) unannotated drivers} $annotation_log -> unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation_log -> partial]} {
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} \
+            $annotation_log -> listed listing partial]} {
         error "cannot read the parasitic annotation report"
     }
+    set drivers [lsearch -all -inline -not [lmap name [split $listing \n] {string trim $name}] {}]
+    if {[llength $drivers] != $listed} {
+        error "the parasitic annotation report names [llength $drivers] of its $listed unannotated drivers"
+    }
 
-    # Leave out open outputs, such as unused carries and the spare cells' outputs, which have no net to annotate
-    set open_outputs 0
-    set listing [regexp -inline {Found \d+ unannotated drivers\.(.*)Found \d+ partially} $annotation_log]
-    foreach name [split [lindex $listing 1] \n] {
-        set name [string trim $name]
-        if {$name eq ""} continue
-        set pin [get_pins -quiet $name]
-        if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
-            incr open_outputs
+    # Leave out outputs that drive nothing
+    # Unused adder carries keep a net without a load and the spare cells' outputs have no net, so neither is routed
+    # nor written to the SPEF. The report escapes the brackets of a name, and find_pin takes it in that form.
+    set unloaded 0
+    set unannotated {}
+    foreach name $drivers {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+            error "no pin $name, which the parasitic annotation report lists"
+        }
+        set connected [$pin connected_pin_iterator]
+        set ends 0
+        while {[$connected has_next]} {
+            $connected next
+            incr ends
+        }
+        $connected finish
+        if {$ends > 1} {
+            lappend unannotated $name
+        } else {
+            incr unloaded
         }
     }
-    set unannotated [expr {$unannotated - $open_outputs}]
-    say "$open_outputs open outputs left out of the annotation count"
-    set nets [llength [get_nets *]]
-    if {$partial > 0 || $unannotated > $nets / 100} {
-        error "$unannotated of $nets drivers unannotated and $partial in part by $spef"
+    say "$unloaded unannotated outputs drive nothing and are left out"
+
+    # Allow no lost net
+    # Every driver with a load is routed, so the extraction writes its net and a missing one means a lost net.
+    set unannotated_limit 0
+    if {$partial > 0 || [llength $unannotated] > $unannotated_limit} {
+        error "[llength $unannotated] loaded drivers unannotated and $partial in part by $spef\
+            ([join [lrange $unannotated 0 4] {, }])"
     }
-    say "$unannotated of $nets drivers unannotated, $partial in part"
+    say "[llength $unannotated] loaded drivers unannotated, $partial in part"
 
     # Apply the functional constraints on the built tree
     # The port budgets count from the mean register arrival only when the tree is marked as built.
