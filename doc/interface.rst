@@ -218,7 +218,8 @@ Global registers
 Address   Name        Access  Reset            Content
 ========  ==========  ======  ===============  =================================
 0x0000    ID          RO      0x444D_5001      design identifier and version,
-                                               0x444D_5002 from release 2.1
+                                               0x444D_5002 in releases 2.1
+                                               and 2.2, 0x444D_5003 from 2.3
 0x0001    CHANNELS    RO      NUM_CHANNELS     number of channels built
 0x0002    SCRATCH     RW      0x0000_0000      32 bits for your own use
 ========  ==========  ======  ===============  =================================
@@ -274,7 +275,8 @@ Fields
      - 1
      - CLEAR
      - 0
-     - writing 1 clears every counter of the slice in one cycle. Reads 0
+     - writing 1 clears every counter of the slice in one cycle, and from
+       release 2.3 of the four-channel derivative EVENTS with them. Reads 0
    * - FILL
      - 5:0
      - F
@@ -350,11 +352,17 @@ bit tells you that its event happened at least once, not how often. A pulse on
 a bit that reads 1 between your read and your write-back merges into that bit
 and is cleared with it. A pulse on a bit that you read as 0, or in the cycle of
 the write itself, stays set, so a new event is never lost to a clear. Read the
-counters where you need every occurrence. A core reset clears EVENTS, a
-register reset alone leaves it, and CTRL.CLEAR clears the counters only. A
-disabled slice raises no event, so its bits keep their value while it is
-disabled. The order of the bits and the events behind them are given in the
-specification.
+counters where you need every occurrence. A core reset clears EVENTS, and a
+register reset alone leaves it. A disabled slice raises no event, so its bits
+keep their value while it is disabled. The order of the bits and the events
+behind them are given in the specification.
+
+From release 2.3 a write of CTRL with CLEAR at 1 clears every EVENTS bit of its
+slice in the same core cycle as the counters, also while the slice is
+disabled, so that a poll after a restart shows only events raised since. An
+event raised in the cycle of the clear stays set, as for a write to EVENTS. A
+write of CTRL with CLEAR at 0 leaves EVENTS. In releases 2.1 and 2.2
+CTRL.CLEAR clears the counters only.
 
 The register port crosses clocks, so the core cycle in which an access meets
 EVENTS is not visible at the pins. A pulse in a ``clk_core`` cycle that ends
@@ -469,8 +477,15 @@ counter or store row, and where the order is free.
      - The set wins and the bit reads 1 afterwards
    * - A core reset and an event in one cycle (release 2.1)
      - The reset wins and EVENTS reads 0 afterwards
-   * - CTRL.CLEAR and EVENTS (release 2.1)
+   * - CTRL.CLEAR and EVENTS (releases 2.1 and 2.2)
      - CLEAR leaves EVENTS, and a write to EVENTS leaves the counters
+   * - CTRL.CLEAR and EVENTS (release 2.3)
+     - CLEAR clears every EVENTS bit with the counters. A write to EVENTS
+       leaves the counters
+   * - CTRL.CLEAR and an event in one cycle (release 2.3)
+     - The event wins and its bit reads 1 afterwards, with every other bit 0
+   * - CTRL written with CLEAR at 0 (release 2.3)
+     - EVENTS keeps its value
    * - Accesses from the port and traffic on several channels
      - Independent. The order of events between channels is free
 

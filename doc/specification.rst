@@ -1624,3 +1624,106 @@ check holds the clock window to 36 ps at SS and FF and the insertion to
 380 ps. The own spare check reads the routed DEF and fails if a standard cell
 lies more than 40 um from every module centre, a region of the sizing case
 lacks a kind, or a spare's net reaches beyond its module.
+
+EVENTS cleared with the counters (release 2.3)
+==============================================
+
+Release 2.3 of the four-channel derivative changes one behaviour of release
+2.2. The analyzer's software restarts a channel's statistics with one write of
+CTRL.CLEAR and then polls EVENTS. Release 2.1 and 2.2 leave EVENTS at that
+write, so the first poll after a restart reports events from before it.
+
+Function
+--------
+
+A write to CTRL with CLEAR at 1 clears every bit of the slice's EVENTS in the
+core cycle in which it clears the slice's counters. The next state of EVENTS
+bit ``k`` of a slice is then::
+
+   events[k] <= tx_event[k] | (events[k] & ~(write_events & wdata[k]) & ~clear)
+
+where ``write_events`` is a write to offset 0x007 of the slice and ``clear`` is
+a write to offset 0x000 of the slice with ``wdata[1]`` at 1. A ``tx_event``
+pulse in the cycle of the clear sets its bit, as for a write of 1 to EVENTS,
+so a new event is never lost to a clear. A write of CTRL with CLEAR at 0
+leaves EVENTS. The clear acts while the slice is disabled too, since the
+register decode runs on the core reset alone. ID reads 0x444D_5003.
+
+Nothing else changes. Pins, timing budgets, scan chains, reset values, the
+three-channel block and releases 2.0 to 2.2 stay as they are. The change is
+given as a patch of release 2.2's patched RTL, model and testbench, applied to
+a copy after the patches of releases 2.1 and 2.2.
+
+Plan of the fix
+---------------
+
+The base masks of release 2.2 are made, so the fix uses its spare cells and
+changes metal and vias alone. Each EVENTS flip-flop of release 2.2 takes its
+next state from one OA331 gate (``next``), which computes the set, the
+write-1-to-clear and the core reset. The fix puts one spare OA331 between that
+gate and the flip-flop's D pin:
+
+.. code-block:: none
+
+   D = OA331(A1 = next, B1 = event, B2 = ~(reset | clear), C1 = 1)
+     = next & (event | ~(reset | clear))
+
+A2, A3 and B3 stay on the module's tie-low net and C1 moves to its tie-high
+net. ``event`` is the net that already carries the bit's registered
+``tx_event`` pulse into ``next``, so a pulse in the cycle of the clear still
+sets the bit. A core reset already forces ``next`` to 0, so a net carrying
+``reset | clear`` serves as well as one carrying the clear alone. The slice's
+48-bit counters are cleared by ``reset | clear`` too, and their buffer tree
+holds between 33 and 39 nets of its inverse in each slice. These nets are the
+taps of the fix.
+
+The identifier needs no spare. Release 2.1 gated bit 0 of the identifier read
+to 0 with an AND2 in front of its data flip-flop. In release 2.3 that
+flip-flop's D pin moves back to release 2.0's data net, which reads 1 at the
+identifier, and the AND2 is left with an open output.
+
+============================  ===============  =============================
+Change                        Per slice        Whole block
+============================  ===============  =============================
+OA331 spares taken            8                32, in 19 modules
+Start pins moved              8 (EVENTS D)     33 with the identifier's D
+New nets                      8                32
+Nets that gain pins           taps, events     64
+Nets routed anew              old ``next``,    52
+                              tie nets
+============================  ===============  =============================
+
+No gate is cut and no other spare kind is needed. The inverter, NAND2, NOR2,
+AO21, XOR2 and buffer spares stay free.
+
+The plan is made by script from release 2.2's final DEF:
+
+#. The logic of every standard cell is read from the Liberty functions and
+   simulated over 1,024 register states of each slice, weighted towards
+   accesses to its CTRL. Every net whose value equals the patched RTL's
+   ``reset | clear``, or its inverse, is a tap. Each EVENTS bit's ``next`` gate
+   and event net are found the same way, from the flip-flop names.
+#. The slow-corner timer gives, on the flow's parasitics of release 2.2, the
+   slack and the latest arrival of every tap and every EVENTS D pin.
+#. The bits are taken in order of least slack. Each takes the free OA331
+   within 40 um of its flip-flop and the inverse tap of its slice that leave
+   the most estimated slack on the new path and on the tap, with 0.6 ps per um
+   of wire and 30 ps for the spare. The wires already added to a tap count
+   against it.
+#. The plan fails when a net that loses a pin has a wire above M4, since that
+   net is routed anew.
+
+The estimate gives the tightest bit (slice 0, bit 3, whose tap is 158.7 um
+away) 35 ps and the tightest tap 30 ps. The spares stand 4.2 um to 67.6 um from
+their flip-flops (28 of 32 within 40 um) and the taps 14.3 um to 158.7 um from
+their spares. The EVENTS D pins have 137 ps to 231 ps of setup slack in
+release 2.2 at SS on the flow's parasitics, and the new gate adds one OA331 and
+its wires to that path. Hold at the D pins only grows.
+
+The stage routes the new and changed nets alone, with the global route held to
+M2 to M4, and every other wire stays as it is. The fix therefore changes M1 to
+M4 and the vias V1 to V3 at most, and the sign-off configuration holds V4 and
+every layer above it, M8 and M9 with the power grid among them. The stage
+takes release 2.2's final database with its fill, adds, removes, moves and
+resizes no cell, and fails if the router leaves a violation or a changed net
+unrouted.
