@@ -54,6 +54,23 @@ VIEWS_COMMITTED ?= views/x4_spares
 PICTURE_PREFIX := runs/x4_spares_
 CLOCK_OFFSETS_TABLE :=
 SIGNOFF_JOBS := -j 8
+else ifeq ($(VARIANT),x4_eco2)
+# Release 2.3 of the four-channel derivative: the EVENTS clear, made from release 2.2's spares on its final routed
+# database with metal and vias alone, with the patches of releases 2.1, 2.2 and 2.3 applied to a copy under
+# build/x4_eco2/source.
+BUILD_ROOT := build/x4_eco2
+SIGNOFF_NAME := dinant_dmp_x4_eco2
+LAYOUT_CONFIG := flow/config_x4.mk
+ECO_NAME := eco2
+ECO_SOURCE := $(BUILD_ROOT)/source
+RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/*.v)))
+RTL_DEFINES := DINANT_DMP_CHANNELS=4
+CHANNELS_BUILT := 4
+SRAM_COUNT := 32
+VIEWS_COMMITTED ?= views/x4_eco2
+PICTURE_PREFIX := runs/x4_eco2_
+CLOCK_OFFSETS_TABLE :=
+SIGNOFF_JOBS := -j 8
 else ifeq ($(VARIANT),)
 BUILD_ROOT := build
 SIGNOFF_NAME := dinant_dmp
@@ -66,7 +83,7 @@ PICTURE_PREFIX := runs/
 CLOCK_OFFSETS_TABLE :=
 SIGNOFF_JOBS :=
 else
-$(error VARIANT is empty for the three-channel block, x4 for the four-channel one, x4_eco1 or x4_spares for its ECOs, not '$(VARIANT)')
+$(error VARIANT is empty for the three-channel block, x4 for the four-channel one, x4_eco1, x4_spares or x4_eco2 for its ECOs, not '$(VARIANT)')
 endif
 LAYOUT_SETTINGS := $(sort flow/config.mk $(LAYOUT_CONFIG))
 
