@@ -17,11 +17,20 @@ SPARE_NAME = re.compile(r"^spare_(m\d+)_(\w+)_(\d+)$")
 SLICE_NAME = re.compile(r"g_slice\\?\[(\d+)\\?\]")
 ECO_SLICE_NAME = re.compile(r"^eco1_slice(\d+)")
 ECO_CORE_PREFIX = "eco1_identifier"
+EVENTS_NET_NAME = re.compile(r"^eco2_slice(\d+)_events_(\d+)$")
+TIE_NET_NAME = re.compile(r"^spare_(m\d+)_(low|high)$")
 PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(FN|FS|FE|FW|N|S|E|W)\b")
 NET_PIN = re.compile(r"\(\s*([^\s()]+)\s+([^\s()]+)(?:\s+\+\s*SYNTHESIZED)?\s*\)")
 NET_USE = re.compile(r"\+\s*USE\s+(\w+)")
 NET_WIRING = re.compile(r"\+\s*(?:ROUTED|FIXED|COVER|NOSHIELD|SHIELD|VPIN|SUBNET)\b")
 SHOWN = 10
+
+# Next-state gate of the EVENTS clear
+# The pins that the plan wires, and what the spare computes with its other inputs left on their ties.
+EVENTS_GATES = {
+    "oa331": ({"A1", "B1", "B2", "C1", "Y"},
+              "next state, AND of the old next state and the event or the inverted clear (OA331, C1 high, rest low)"),
+}
 
 
 class CheckError(Exception):
@@ -241,6 +250,59 @@ def read_map(path, kinds):
     return patterns
 
 
+def read_plan(path):
+    """Return the new nets, the pins of every used spare and the moved start pins of a spare plan."""
+    plan = {"nets": set(), "spares": defaultdict(dict), "moves": {}}
+    for number, words in read_rows(path, 4, "spare plan"):
+        row, instance, pin, net = words[:4]
+        if len(words) != 4 or row not in ("net", "spare", "move"):
+            raise CheckError(f"{path}:{number}: cannot read the plan line {' '.join(words)!r}")
+        if row == "net":
+            if (pin, net) != ("-", "-") or instance in plan["nets"]:
+                raise CheckError(f"{path}:{number}: cannot read the new net {instance}")
+            plan["nets"].add(instance)
+            continue
+        if row == "spare" and not instance.startswith("spare_"):
+            raise CheckError(f"{path}:{number}: {instance} is not a spare")
+        pins = plan["spares"][instance] if row == "spare" else plan["moves"]
+        key = pin if row == "spare" else (instance, pin)
+        if key in pins:
+            raise CheckError(f"{path}:{number}: {instance}/{pin} is in the plan twice")
+        pins[key] = net
+    if not plan["spares"]:
+        raise CheckError(f"{path} uses no spare")
+    return plan
+
+
+def spare_function(spare, wiring, master):
+    """Describe what a used spare does, from its kind and the plan's nets."""
+    outputs = [wiring[pin] for pin, direction in master["pins"].items() if direction == "OUTPUT" and pin in wiring]
+    events = EVENTS_NET_NAME.match(outputs[0]) if len(outputs) == 1 else None
+    term = EVENTS_GATES.get(spare["kind"])
+    high = f"spare_{spare['module']}_high"
+    if events and term and set(wiring) == term[0] and wiring.get("C1", high) == high:
+        return f"slice {events.group(1)} EVENTS bit {events.group(2)} {term[1]}"
+    if outputs:
+        return f"{spare['kind']} driving {' '.join(outputs)}"
+    return f"{spare['kind']} with {' '.join(sorted(wiring))} on the plan's nets"
+
+
+def function_order(function):
+    events = re.match(r"slice (\d+) EVENTS bit (\d+) ", function)
+    return (0, int(events.group(1)), int(events.group(2)), "") if events else (1, 0, 0, function)
+
+
+def module_centres(spares, masters, units):
+    centres = {}
+    for module in sorted({spare["module"] for spare in spares.values()}):
+        points = [centre(spare["component"], masters, units)
+                  for spare in spares.values() if spare["module"] == module]
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        centres[module] = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+    return centres
+
+
 def centre(component, masters, units):
     master, x, y, orient = component
     width, height = masters[master]["size"]
@@ -272,7 +334,7 @@ class Check:
         self.failures.append(f"{part}: {summary}")
 
 
-def check_modules(check, layout, masters, kinds):
+def check_modules(check, layout, masters, kinds, plan=None):
     units = layout["units"]
     components = layout["components"]
     problems = []
@@ -295,9 +357,29 @@ def check_modules(check, layout, masters, kinds):
         if component[0] not in masters:
             problems.append(f"{name} is {component[0]}, which no LEF defines")
             continue
-        spares[name] = {"module": module, "kind": kind, "component": component}
+        spares[name] = {"module": module, "kind": kind, "component": component, "used": False, "function": ""}
     if not spares and not problems:
         raise CheckError("the layout holds no spare cells")
+
+    # Check the plan against the spares
+    planned = {}
+    if plan is not None:
+        for name, wiring in sorted(plan["spares"].items()):
+            if name not in spares:
+                problems.append(f"the plan uses {name}, which is not a placed spare of the layout")
+                continue
+            spare = spares[name]
+            master = masters[spare["component"][0]]
+            for pin, net in sorted(wiring.items()):
+                tie = TIE_NET_NAME.match(net)
+                if pin not in master["pins"]:
+                    problems.append(f"the plan wires {name}/{pin}, which {spare['component'][0]} lacks")
+                elif tie and tie.group(1) != spare["module"]:
+                    problems.append(f"the plan puts {name}/{pin} on {net}, a tie net of another module")
+                else:
+                    planned[(name, pin)] = net
+            spare["used"] = True
+            spare["function"] = spare_function(spare, wiring, master)
 
     # Count each module's kinds
     contents = defaultdict(Counter)
@@ -311,12 +393,16 @@ def check_modules(check, layout, masters, kinds):
         say(f"{counted(len(spares), 'spare cell')} in {counted(len(contents), 'module')}, "
             f"{min(contents)} to {max(contents)}")
 
-    # Find the net of every spare pin
+    # Find the net of every spare pin and moved start pin
+    moves = plan["moves"] if plan is not None else {}
     pin_net = {}
+    moved_net = {}
     for net, (pins, _) in layout["nets"].items():
         for instance, pin in pins:
             if instance in spares:
                 pin_net[(instance, pin)] = net
+            elif (instance, pin) in moves:
+                moved_net[(instance, pin)] = net
     ties = {}
     for name, spare in spares.items():
         tie_class = masters[spare["component"][0]]["class"]
@@ -324,13 +410,23 @@ def check_modules(check, layout, masters, kinds):
             ties[(spare["module"], tie_class)] = name
 
     # Check the ties and the open outputs
+    # A pin of a used spare that the plan wires must be on exactly the plan's net, and every other pin stays as in
+    # a free spare.
     tied = 0
+    wired = 0
     for name in sorted(spares):
         spare = spares[name]
         master = masters[spare["component"][0]]
         side = kinds[spare["kind"]]["side"]
         for pin, direction in sorted(master["pins"].items()):
             net = pin_net.get((name, pin))
+            if (name, pin) in planned:
+                if net != planned[(name, pin)]:
+                    problems.append(f"{name}/{pin} is on {f'net {net}' if net else 'no net'}, "
+                                    f"not on {planned[(name, pin)]} as the plan says")
+                else:
+                    wired += 1
+                continue
             others = [entry for entry in layout["nets"][net][0] if entry != (name, pin)] if net else []
             if direction == "INPUT":
                 tie = ties.get((spare["module"], TIE_CLASSES.get(side)))
@@ -354,8 +450,27 @@ def check_modules(check, layout, masters, kinds):
                 problems.append(f"{name}/{pin} is not open: net {net} also reaches {shown}")
     say(f"{tied} spare inputs tied in their own module")
 
+    # Check the plan's new nets and moved start pins
+    if plan is not None:
+        used = [name for name in spares if spares[name]["used"]]
+        say(f"{counted(len(used), 'used spare')}, {wired} of {len(planned)} planned spare pins on the plan's nets")
+        for net in sorted(plan["nets"] - set(layout["nets"])):
+            problems.append(f"the plan's new net {net} is not in the layout")
+        moved = 0
+        for (instance, pin), net in sorted(moves.items()):
+            found = moved_net.get((instance, pin))
+            if instance not in components:
+                problems.append(f"the plan moves {instance}/{pin}, but the layout has no {instance}")
+            elif found != net:
+                problems.append(f"{instance}/{pin} is on {f'net {found}' if found else 'no net'}, "
+                                f"not on {net} as the plan says")
+            else:
+                moved += 1
+        say(f"{moved} of {len(moves)} start pins moved as the plan says")
+
     # Keep every net of a spare to that spare's own module
-    spare_nets = {net for (name, _), net in pin_net.items() if name in spares and net}
+    # Only the pins that the plan wires may leave it.
+    spare_nets = {net for (name, pin), net in pin_net.items() if name in spares and net and (name, pin) not in planned}
     for net in sorted(spare_nets):
         modules = {spares[name]["module"] if name in spares else None for name, _ in layout["nets"][net][0]}
         if modules != {next(iter(modules))} or None in modules:
@@ -363,25 +478,36 @@ def check_modules(check, layout, masters, kinds):
             problems.append(f"net {net} of a spare reaches beyond its module: {' '.join(outside) or 'another module'}")
 
     # Find the module centres
-    centres = {}
-    for module in sorted(contents):
-        points = [centre(spare["component"], masters, units)
-                  for spare in spares.values() if spare["module"] == module]
-        xs = [x for x, _ in points]
-        ys = [y for _, y in points]
-        centres[module] = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+    centres = module_centres(spares, masters, units)
 
     check.line("Modules")
     check.line(f"  modules {len(contents)}, spare cells {len(spares)}, spare inputs tied {tied}")
     check.line("  per module: " + ", ".join(f"{entry['count']} {kind}" for kind, entry in kinds.items()))
+    if plan is not None:
+        used_kinds = Counter(spare["kind"] for spare in spares.values() if spare["used"])
+        check.line(f"  used {sum(used_kinds.values())}: "
+                   + (", ".join(f"{used_kinds[kind]} {kind}" for kind in kinds if used_kinds[kind]) or "none"))
+        check.line(f"  free {len(spares) - sum(used_kinds.values())}, "
+                   f"planned spare pins on the plan's nets {wired} of {len(planned)}, "
+                   f"start pins moved {moved} of {len(moves)}")
     if problems:
         check.fail("modules", problems, f"{counted(len(problems), 'fault')} in the modules, first: {problems[0]}")
     else:
-        say("modules: every module holds its cells, with inputs tied and outputs open")
+        say("modules: every module holds its cells, with inputs tied and outputs open"
+            + (" apart from the plan's pins" if plan is not None else ""))
+
+    # List the used spares
+    if plan is not None:
+        check.line("")
+        check.line("Used spares")
+        used = [(spare["function"], name) for name, spare in spares.items() if spare["used"]]
+        width = max((len(name) for _, name in used), default=0)
+        for function, name in sorted(used, key=lambda entry: (function_order(entry[0]), entry[1])):
+            check.line(f"  {name:<{width}}  {function}")
     return spares, centres
 
 
-def check_distance(check, layout, masters, spares, centres, radius):
+def check_distance(check, layout, masters, spares, centres, radius, free_only=False):
     units = layout["units"]
     if not centres:
         raise CheckError("no module centre to measure from")
@@ -417,6 +543,8 @@ def check_distance(check, layout, masters, spares, centres, radius):
     check.line("")
     check.line("Distance to the nearest module centre")
     check.line(f"  cells {count}, radius {radius:g} um")
+    if free_only:
+        check.line(f"  centres of the free spares alone, in {counted(len(centres), 'module')}")
     check.line(f"  largest {worst[0]:.2f} um at {worst[1]} (module {worst[2]})")
     for index, label in enumerate(labels):
         check.line(f"  {label:>10} um  {bins[index]}")
@@ -428,7 +556,7 @@ def check_distance(check, layout, masters, spares, centres, radius):
                    f"{len(far)} of {count} cells over {radius:g} um, worst {worst[1]} at {worst[0]:.2f} um")
 
 
-def check_sizing(check, layout, start, change, masters, kinds, patterns, spares, radius):
+def check_sizing(check, layout, start, change, masters, kinds, patterns, spares, radius, with_used=False):
     units = layout["units"]
     problems = []
 
@@ -501,45 +629,79 @@ def check_sizing(check, layout, start, change, masters, kinds, patterns, spares,
     say(f"sizing: {len(placed)} anchors, {moved} of them moved since the ECO's layout")
 
     # Count the spares in reach of each region
-    points = [(spare["kind"], centre(spare["component"], masters, units)) for spare in spares.values()]
+    # With a plan only the free spares supply the case, and a spare in reach of two regions counts in both.
+    points = [(spare["kind"], centre(spare["component"], masters, units), spare["used"]) for spare in spares.values()]
     check.line("")
     check.line(f"Sizing case: {len(added)} cells added by the ECO, {len(placed)} anchors, "
                f"{moved} moved since the ECO's layout, radius {radius:g} um")
+    if with_used:
+        check.line("  free spares alone supply the case, and a spare in reach of two regions counts in both")
+    short = []
     for region_name in sorted(regions):
         region = regions[region_name]
         spots = [placed[anchor] for anchor in region["anchors"] if anchor in placed]
         supply = Counter()
-        for kind, (x, y) in points:
+        used = Counter()
+        for kind, (x, y), taken in points:
             if any(abs(x - ax) + abs(y - ay) <= radius for ax, ay in spots):
-                supply[kind] += 1
+                if taken and with_used:
+                    used[kind] += 1
+                else:
+                    supply[kind] += 1
         check.line(f"  {region_name}: {len(region['cells'])} cells added, {len(region['anchors'])} anchors")
-        check.line(f"    {'kind':<10} {'need':>6} {'supply':>7}")
+        if with_used:
+            check.line(f"    {'kind':<10} {'need':>6} {'free':>7} {'used':>6}")
+        else:
+            check.line(f"    {'kind':<10} {'need':>6} {'supply':>7}")
         shown = [kind for kind, entry in kinds.items() if entry["side"] != "none" or region["need"][kind]]
         for kind in shown:
-            check.line(f"    {kind:<10} {region['need'][kind]:>6} {supply[kind]:>7}")
-            if region["need"][kind] > supply[kind]:
+            if with_used:
+                check.line(f"    {kind:<10} {region['need'][kind]:>6} {supply[kind]:>7} {used[kind]:>6}")
+            else:
+                check.line(f"    {kind:<10} {region['need'][kind]:>6} {supply[kind]:>7}")
+            if region["need"][kind] <= supply[kind]:
+                continue
+            if with_used:
+                short.append((region_name, kind, region["need"][kind], supply[kind], used[kind]))
+            else:
                 problems.append(f"{region_name} needs {region['need'][kind]} {kind} but reaches {supply[kind]}")
         say(f"sizing: {region_name}: {counted(len(region['cells']), 'cell')}, "
-            f"{counted(len(region['anchors']), 'anchor')}, need/supply "
+            f"{counted(len(region['anchors']), 'anchor')}, need/{'free' if with_used else 'supply'} "
             + " ".join(f"{kind} {region['need'][kind]}/{supply[kind]}" for kind in shown if region["need"][kind]))
+
+    # Report the shortfall of the free spares
+    # The case sized the spares for a later fix, and a plan is such a fix, so a shortfall is stated but not a fault.
+    if with_used:
+        check.line("")
+        check.line("Free spares short of the sizing case")
+        for region_name, kind, need, supply, used in short:
+            check.line(f"  {region_name} {kind}: needs {need}, {supply} free in reach, {used} used")
+            say(f"sizing: free spares short of the sizing case: {region_name} needs {need} {kind}, "
+                f"{supply} free in reach, {used} used")
+        if not short:
+            check.line("  none")
     if problems:
         check.fail("sizing", problems, f"{counted(len(problems), 'fault')}, first: {problems[0]}")
-    else:
-        say("sizing: every region reaches the spares it needs")
+    elif not short:
+        say("sizing: every region reaches the " + ("free " if with_used else "") + "spares it needs")
+    return short
 
 
-def write_table(path, spares, centres, units):
+def write_table(path, spares, centres, units, with_used=False):
     rows = []
     for name, spare in spares.items():
         master, x, y, orient = spare["component"]
         module_x, module_y = centres[spare["module"]]
         rows.append([name, spare["kind"], master, spare["module"], f"{x / units:.3f}", f"{y / units:.3f}", orient,
                      f"{module_x:.3f}", f"{module_y:.3f}"])
+        if with_used:
+            rows[-1] += ["used" if spare["used"] else "free", spare["function"]]
     rows.sort(key=lambda row: (row[3], row[0]))
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     with open(path, "w", newline="") as table:
         writer = csv.writer(table)
-        writer.writerow(["name", "kind", "cell", "module", "x_um", "y_um", "orientation", "module_x_um", "module_y_um"])
+        writer.writerow(["name", "kind", "cell", "module", "x_um", "y_um", "orientation", "module_x_um", "module_y_um"]
+                        + (["use", "function"] if with_used else []))
         writer.writerows(rows)
 
 
@@ -554,9 +716,11 @@ def main():
     parser.add_argument("--radius", type=float, default=40.0)
     parser.add_argument("--report", required=True)
     parser.add_argument("--table")
+    parser.add_argument("--used", metavar="PLAN", help="spare plan of a fix that uses some of the spares")
     args = parser.parse_args()
 
-    report = [f"Spare check of {args.layout}", ""]
+    report = [f"Spare check of {args.layout}"] + ([f"Spares used by {args.used}"] if args.used else []) + [""]
+    short = []
     check = Check(report)
     try:
         if args.radius <= 0:
@@ -565,18 +729,32 @@ def main():
         kinds = read_modules(args.modules, masters)
         patterns = read_map(args.map, kinds)
         say(f"{len(masters)} LEF macros, {len(kinds)} kinds per module, {len(patterns)} map patterns")
+        plan = None
+        if args.used:
+            plan = read_plan(args.used)
+            say(f"plan {args.used}: {counted(len(plan['spares']), 'spare')}, {counted(len(plan['nets']), 'new net')}, "
+                f"{counted(len(plan['moves']), 'start pin')} to move")
 
         # Check the modules
         say(f"reading {args.layout}")
         layout = read_def(args.layout)
         say(f"{len(layout['components'])} components, {len(layout['nets'])} nets")
-        spares, centres = check_modules(check, layout, masters, kinds)
+        spares, centres = check_modules(check, layout, masters, kinds, plan)
         if args.table and spares:
-            write_table(args.table, spares, centres, layout["units"])
+            write_table(args.table, spares, centres, layout["units"], with_used=plan is not None)
             say(f"wrote the spare table {args.table}")
 
         # Check the distance to the modules
-        check_distance(check, layout, masters, spares, centres, args.radius)
+        # With a plan the centres are those of each module's free spares, and a module with none left drops out.
+        if plan is not None:
+            free = {name: spare for name, spare in spares.items() if not spare["used"]}
+            if not free:
+                raise CheckError("the plan uses every spare")
+            free_centres = module_centres(free, masters, layout["units"])
+            say(f"distance: measured to the free spares of {counted(len(free_centres), 'module')}")
+            check_distance(check, layout, masters, spares, free_centres, args.radius, free_only=True)
+        else:
+            check_distance(check, layout, masters, spares, centres, args.radius)
         layout["nets"] = None
 
         # Check the spares against the ECO
@@ -584,13 +762,17 @@ def main():
         start = read_def(args.change_start, want_nets=False)
         say(f"reading {args.change_def}")
         change = read_def(args.change_def)
-        check_sizing(check, layout, start, change, masters, kinds, patterns, spares, args.radius)
+        short = check_sizing(check, layout, start, change, masters, kinds, patterns, spares, args.radius,
+                             with_used=plan is not None)
     except CheckError as error:
         check.failures.append(f"cannot run: {error}")
     except OSError as error:
         check.failures.append(f"cannot read: {error}")
 
     result = "PASS" if not check.failures else "FAIL " + "; ".join(check.failures)
+    if short and not check.failures:
+        result += ", free spares short of the sizing case: " + ", ".join(
+            f"{region} {kind} {supply} of {need}" for region, kind, need, supply, _ in short)
     report += ["", result]
     try:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)
