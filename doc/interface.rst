@@ -217,9 +217,10 @@ Global registers
 ========  ==========  ======  ===============  =================================
 Address   Name        Access  Reset            Content
 ========  ==========  ======  ===============  =================================
-0x0000    ID          RO      0x444D_5001      design identifier and version,
-                                               0x444D_5002 in releases 2.1
-                                               and 2.2, 0x444D_5003 from 2.3
+0x0000    ID          RO      constant         design identifier and version:
+                                               0x444D_5001, 0x444D_5002 in
+                                               releases 2.1 and 2.2 and
+                                               0x444D_5003 from 2.3
 0x0001    CHANNELS    RO      NUM_CHANNELS     number of channels built
 0x0002    SCRATCH     RW      0x0000_0000      32 bits for your own use
 ========  ==========  ======  ===============  =================================
@@ -249,7 +250,7 @@ Offset    Name        Access  Reset            Content
 
 The counters ``n`` = 0 to 13 and what each counts are listed in the
 specification, so the counters occupy offsets 0x020 to 0x03B. EVENTS exists
-in release 2.1 of the four-channel derivative only. In the three-channel block
+in releases 2.1 to 2.3 of the four-channel derivative only. In the three-channel block
 and in release 2.0 offset 0x007 is unmapped, and ID reads 0x444D_5001 there,
 so that your software can tell the two apart.
 
@@ -332,7 +333,8 @@ Fields
      - FLAG, HEADER, TYPE, SEQ, FCS, GMP, LOCK, STORE
      - 0
      - bit ``k`` is set in the cycle after the slice raises ``tx_event`` bit
-       ``k`` and stays set until you write 1 to it. Writing 0 leaves it
+       ``k`` and stays set until you write 1 to it or, from release 2.3,
+       write CTRL with CLEAR at 1. Writing 0 leaves it
 
 A field of LOCK_CFG or HUNT_CFG written as 0 acts as 1, and an OCC_LIMIT below 8
 acts as 8. Reads return the value written. A write to FILL, LOCK_CFG, HUNT_CFG,
@@ -354,7 +356,8 @@ and is cleared with it. A pulse on a bit that you read as 0, or in the cycle of
 the write itself, stays set, so a new event is never lost to a clear. Read the
 counters where you need every occurrence. A core reset clears EVENTS, and a
 register reset alone leaves it. A disabled slice raises no event, so its bits
-keep their value while it is disabled. The order of the bits and the events
+keep their value while it is disabled, until a CLEAR from release 2.3 clears
+them. The order of the bits and the events
 behind them are given in the specification.
 
 From release 2.3 a write of CTRL with CLEAR at 1 clears every EVENTS bit of its
@@ -367,9 +370,10 @@ CTRL.CLEAR clears the counters only.
 The register port crosses clocks, so the core cycle in which an access meets
 EVENTS is not visible at the pins. A pulse in a ``clk_core`` cycle that ends
 before the ``clk_reg`` edge that samples ``reg_req`` high is in the value that
-a read returns, and a write of 1 to its bit clears it. A pulse in a cycle that
-starts after the edge at which ``reg_ack`` rises is not in the value read and
-survives the write. Between those two edges the order is free.
+a read returns, and a write of 1 to its bit clears it, as does a CLEAR from
+release 2.3. A pulse in a cycle that starts after the edge at which
+``reg_ack`` rises is not in the value read and survives the write or the
+CLEAR. Between those two edges the order is free.
 
 A write to EVENTS that a register reset cuts may or may not have been
 performed. Do not repeat it: read EVENTS again and write back what you read,
@@ -483,7 +487,8 @@ counter or store row, and where the order is free.
      - CLEAR clears every EVENTS bit with the counters. A write to EVENTS
        leaves the counters
    * - CTRL.CLEAR and an event in one cycle (release 2.3)
-     - The event wins and its bit reads 1 afterwards, with every other bit 0
+     - The event wins and its bit reads 1 afterwards. Every bit without an
+       event in that cycle reads 0
    * - CTRL written with CLEAR at 0 (release 2.3)
      - EVENTS keeps its value
    * - Accesses from the port and traffic on several channels

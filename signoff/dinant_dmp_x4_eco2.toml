@@ -202,6 +202,11 @@ build = "make VARIANT=x4_eco2 sources"
 release = true
 
 [[fault]]
-patch = "tests/faults/events_clear_wins_spares.patch"
+patch = "tests/faults/events_clear_wins_eco2.patch"
 fails = "bench:run/test=disable"
+release = true
+
+[[fault]]
+patch = "tests/faults/events_clear_bit_eco2.patch"
+fails = "bench:run/test=errors"
 release = true
