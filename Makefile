@@ -384,6 +384,12 @@ X4_SPARES_TARGETS := ci-flow spares final check-final check-routed spare-check e
 $(addprefix x4-spares-,$(X4_SPARES_TARGETS)):
 	$(MAKE) --no-print-directory VARIANT=x4_spares $(@:x4-spares-%=%)
 
+# Release 2.3 shortcuts
+X4_ECO2_TARGETS := ci-flow find plan eco final check-final check-routed mask-list spare-check equiv-final views \
+	views-update signoff layout-checks model-check scan-shift x-check picture sources
+$(addprefix x4-eco2-,$(X4_ECO2_TARGETS)):
+	$(MAKE) --no-print-directory VARIANT=x4_eco2 $(@:x4-eco2-%=%)
+
 # Targets of both configurations
 help:
 	@echo "Three-channel block (build/):"
@@ -405,18 +411,23 @@ help:
 	@echo "  make x4-spares-ci-flow        releases 2.0 and 2.1 checked unchanged, sources, spares, final layout, checks"
 	@echo "  make x4-spares-signoff        the same from a clean build, then signoff/dinant_dmp_x4_spares.toml and own checks"
 	@echo "  make x4-spares-spare-check | x4-spares-views | x4-spares-views-update | x4-spares-scan-shift"
+	@echo "Release 2.3 of the four-channel derivative (build/x4_eco2/), the EVENTS clear from release 2.2's spares:"
+	@echo "  make x4-eco2-ci-flow          releases 2.0 to 2.2 checked unchanged, sources, plan, fix, final layout, checks"
+	@echo "  make x4-eco2-signoff          the same from a clean build, then signoff/dinant_dmp_x4_eco2.toml and own checks"
+	@echo "  make x4-eco2-mask-list | x4-eco2-spare-check | x4-eco2-views | x4-eco2-views-update | x4-eco2-scan-shift"
 	@echo "CI: make ci (every configuration)"
 
 # Everything CI runs, in order
 # The sign-off command judges the RTL, the bench and its mutants; the rest are the project's own steps. The
 # four-channel derivative gets its bench on the RTL and its flow through routing with the early sign-off, and its
-# release 2.1 the bench on the patched RTL and the ECO on that routed database.
+# release 2.1 the bench on the patched RTL and the ECO on that routed database, and so on for releases 2.2 and 2.3.
 SIGNOFF_CI_DIR := build/signoff/ci
 SIGNOFF_CI_X4_DIR := build/x4/signoff/ci
 SIGNOFF_CI_ECO1_DIR := build/x4_eco1/signoff/ci
 SIGNOFF_CI_SPARES_DIR := build/x4_spares/signoff/ci
+SIGNOFF_CI_ECO2_DIR := build/x4_eco2/signoff/ci
 ci:
-	mkdir -p build/signoff build/x4/signoff build/x4_eco1/signoff build/x4_spares/signoff
+	mkdir -p build/signoff build/x4/signoff build/x4_eco1/signoff build/x4_spares/signoff build/x4_eco2/signoff
 	@echo "ci: model self-test"
 	python3 model/selftest.py
 	@echo "ci: regenerating the test cases"

@@ -1663,7 +1663,7 @@ next state from one OA331 gate (``next``), which computes the set, the
 write-1-to-clear and the core reset. The fix puts one spare OA331 between that
 gate and the flip-flop's D pin:
 
-.. code-block:: none
+::
 
    D = OA331(A1 = next, B1 = event, B2 = ~(reset | clear), C1 = 1)
      = next & (event | ~(reset | clear))
@@ -1677,24 +1677,24 @@ sets the bit. A core reset already forces ``next`` to 0, so a net carrying
 holds between 33 and 39 nets of its inverse in each slice. These nets are the
 taps of the fix.
 
+The EVENTS flip-flops of a slice stand up to 150 um apart and up to 160 um
+from the nearest tap, while the taps are driven by gates of drive 2 with about
+20 loads each. A long branch on such a net slows the counters' clear and
+leaves a slow edge at the OA331, which the first layout of the fix showed (see
+the run record). The inverted clear therefore reaches most bits through spare
+buffers (BUFx4, non-inverting): a buffer within 25 um of a tap of drive 2 or
+more drives the bits of one group, and a far group gets further buffers, one
+every 70 um at most, along the way. A bit whose OA331 stands within 25 um of
+such a tap takes it directly.
+
 The identifier needs no spare. Release 2.1 gated bit 0 of the identifier read
 to 0 with an AND2 in front of its data flip-flop. In release 2.3 that
 flip-flop's D pin moves back to release 2.0's data net, which reads 1 at the
 identifier, and the AND2 is left with an open output.
 
-============================  ===============  =============================
-Change                        Per slice        Whole block
-============================  ===============  =============================
-OA331 spares taken            8                32, in 19 modules
-Start pins moved              8 (EVENTS D)     33 with the identifier's D
-New nets                      8                32
-Nets that gain pins           taps, events     64
-Nets routed anew              old ``next``,    52
-                              tie nets
-============================  ===============  =============================
-
-No gate is cut and no other spare kind is needed. The inverter, NAND2, NOR2,
-AO21, XOR2 and buffer spares stay free.
+No gate is cut. The inverter, NAND2, NOR2, AO21, XOR2 and flip-flop spares
+stay free, and the spare check reports what stays free of each kind in each
+region.
 
 The plan is made by script from release 2.2's final DEF:
 
@@ -1705,20 +1705,14 @@ The plan is made by script from release 2.2's final DEF:
    and event net are found the same way, from the flip-flop names.
 #. The slow-corner timer gives, on the flow's parasitics of release 2.2, the
    slack and the latest arrival of every tap and every EVENTS D pin.
-#. The bits are taken in order of least slack. Each takes the free OA331
-   within 40 um of its flip-flop and the inverse tap of its slice that leave
-   the most estimated slack on the new path and on the tap, with 0.6 ps per um
-   of wire and 30 ps for the spare. The wires already added to a tap count
-   against it.
+#. Each bit, least slack first, takes the free OA331 nearest its flip-flop.
+#. Bits near a strong tap take it. The others are grouped within 60 um, and
+   each group takes the buffer beside a tap and the repeaters that leave the
+   most estimated slack. The estimate charges 5 kohm divided by the drive, a
+   low-metal wire of 0.025 kohm and 0.19 fF per um, 20 ps a buffer and 30 ps
+   the OA331. It ranks the choices and does not replace sign-off's timing.
 #. The plan fails when a net that loses a pin has a wire above M4, since that
    net is routed anew.
-
-The estimate gives the tightest bit (slice 0, bit 3, whose tap is 158.7 um
-away) 35 ps and the tightest tap 30 ps. The spares stand 4.2 um to 67.6 um from
-their flip-flops (28 of 32 within 40 um) and the taps 14.3 um to 158.7 um from
-their spares. The EVENTS D pins have 137 ps to 231 ps of setup slack in
-release 2.2 at SS on the flow's parasitics, and the new gate adds one OA331 and
-its wires to that path. Hold at the D pins only grows.
 
 The stage routes the new and changed nets alone, with the global route held to
 M2 to M4, and every other wire stays as it is. The fix therefore changes M1 to

@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import math
 import random
 import re
 import sys
@@ -22,10 +23,48 @@ SPARE_NAME = re.compile(r"^spare_(m\d+)_([a-z0-9]+)_(\d+)$")
 # B1 on the event, B2 on the inverted clear and C1 on the module's constant 1, the other inputs left tied low.
 BIT_KIND = "oa331"
 
-# Plan estimates at SS: a one-drive gate on a low-metal wire, and the delay of the spare and of the bit's gate
-# Both are set above what the start layout's own one-drive gates show, so that the routed slack comes out higher.
-WIRE_NS_PER_UM = 0.0006
+# Plan estimates at SS, from the start layout's own paths
+# A driver of drive n has about 5 kohm / n, a low-metal wire 0.025 kohm and 0.19 fF per um, and an input 1 fF.
+# A gate adds 30 ps of its own and a spare buffer 20 ps.
+DRIVE_KOHM = 5.0
+WIRE_KOHM_PER_UM = 0.025
+WIRE_FF_PER_UM = 0.19
+PIN_FF = 1.0
 GATE_NS = 0.030
+BUFFER_NS = 0.020
+
+# A bit takes a tap of drive 2 or more directly within this distance of its spare. The others are fed by a
+# spare buffer within FEED_TAP_UM of the earliest tap, with a second buffer near them when they are farther than
+# REPEAT_UM, since a long wire on a one-drive gate or a tree net slows the tap and leaves a slow edge at the OA331.
+DIRECT_UM = 25.0
+DIRECT_DRIVE = 2.0
+FEED_TAP_UM = 25.0
+REPEAT_UM = 70.0
+# A buffer that already feeds a group is taken again only when no free one stands near a tap
+SHARED_NS = 0.100
+CLUSTER_UM = 60.0
+REPEATER_UM = 45.0
+# A buffer of drive 4 on a low-metal wire, with its slow edge at the far end
+BUFFER_NS_PER_UM = 0.00025
+BUFFER_NS_PER_UM2 = 0.0000030
+
+
+def drive(master):
+    """Drive strength from an ASAP7 cell name: x4 is 4, xp33 is 0.33."""
+    match = re.search(r"x(p?)(\d+)", master.split("_")[0])
+    if not match:
+        return 1.0
+    return float("0." + match.group(2)) if match.group(1) else float(match.group(2))
+
+
+def feed_ns(length, strength=4.0):
+    return BUFFER_NS + BUFFER_NS_PER_UM * 4.0 / strength * length + BUFFER_NS_PER_UM2 * length * length
+
+
+def wire_ns(strength, length, pins=1):
+    """Delay that a driver of the given drive sees from added wire and pins, in ns."""
+    load = WIRE_FF_PER_UM * length + PIN_FF * pins
+    return (DRIVE_KOHM / strength * load + 0.5 * WIRE_KOHM_PER_UM * WIRE_FF_PER_UM * length * length) / 1000.0
 
 
 def say(text):
@@ -252,7 +291,7 @@ def free_spares(layout):
     spares = {}
     for name, (master, *_rest) in layout.components.items():
         match = SPARE_NAME.match(name)
-        if not match or match.group(2) != BIT_KIND:
+        if not match or match.group(2) not in (BIT_KIND, "buffer", "inverter"):
             continue
         module = match.group(1)
         ties = {f"spare_{module}_low", f"spare_{module}_high"}
@@ -263,57 +302,151 @@ def free_spares(layout):
 
 
 def plan(layout, taps, bits, slack, reach):
-    """Bind each bit to a free OA331 near its flip-flop and the tap that leaves the most slack, least slack first.
+    """Bind each bit to the free OA331 nearest its flip-flop and feed it the inverted clear.
 
-    A bit's new path runs from the tap through the spare to the flip-flop, and the wire to the spare loads the
-    tap, so each choice is scored by the smaller of the two slacks that remain by the estimate below, with the
-    wire of every bit already bound to that tap counted in full.
+    A bit whose spare stands near a strong tap takes it directly. The other bits of a slice are grouped, and each
+    group is fed by a spare buffer beside the tap of earliest arrival that the estimate below favours, with a
+    second buffer near the group when it is far away.
     """
     spares = free_spares(layout)
-    say(f"{len(spares)} free spares of the kind {BIT_KIND}")
+    gates = {name: about for name, about in spares.items() if about["kind"] == BIT_KIND}
+    buffers = {name: about for name, about in spares.items() if about["kind"] == "buffer"}
+    inverters = {name: about for name, about in spares.items() if about["kind"] == "inverter"}
+    say(f"{len(gates)} free {BIT_KIND}, {len(buffers)} buffer and {len(inverters)} inverter spares")
+    inverse_taps = [(channel, net) for channel, net, polarity in taps if polarity == "-"
+                    and drive(layout.components[layout.driver[net][0]][0]) >= DIRECT_DRIVE]
+    # A group may also start from a tap of the clear itself through a spare inverter
+    source_taps = [(channel, net, polarity) for channel, net, polarity in taps
+                   if drive(layout.components[layout.driver[net][0]][0]) >= DIRECT_DRIVE]
     rows = []
     used = set()
-    added = {}
+    tapped = set()
+
+    # Nearest free OA331 to each flip-flop, the bits of least slack first
     for entry in sorted(bits, key=lambda entry: slack[("D", entry["flop"])][0]):
         anchor = layout.place(entry["flop"])
+        nearby = sorted((distance(about["place"], anchor), spare) for spare, about in gates.items() if spare not in used)
+        entry["output_length"], entry["spare"] = nearby[0]
+        used.add(entry["spare"])
+        entry["place"] = gates[entry["spare"]]["place"]
         d_slack, d_arrival = slack[("D", entry["flop"])]
-        required = d_slack + d_arrival
-        nearby = sorted((distance(about["place"], anchor), spare) for spare, about in spares.items() if spare not in used)
-        nearby = [spare for length, spare in nearby if length <= reach] or [spare for _, spare in nearby[:6]]
+        entry["required"] = d_slack + d_arrival
+        entry["source_length"] = distance(entry["place"], layout.place(entry["gate"]))
+
+    # Direct taps near the spare, each tap taken once
+    for entry in bits:
+        options = []
+        for channel, net in inverse_taps:
+            if channel != entry["channel"] or net in tapped:
+                continue
+            length = distance(entry["place"], nearest(layout, net, entry["place"]))
+            if length <= DIRECT_UM:
+                tap_slack, tap_arrival = slack[("tap", net)]
+                options.append((tap_arrival, length, net))
+        if options:
+            tap_arrival, length, net = min(options)
+            tapped.add(net)
+            entry.update(tap=net, tap_length=length, feed="-",
+                         estimate=entry["required"] - tap_arrival - wire_ns(DIRECT_DRIVE, length) - GATE_NS)
+
+    # Groups of the other bits of each slice
+    groups = []
+    for entry in sorted((entry for entry in bits if "tap" not in entry), key=lambda entry: entry["required"]):
+        for group in groups:
+            if group["channel"] == entry["channel"] and distance(group["place"], entry["place"]) <= CLUSTER_UM:
+                group["bits"].append(entry)
+                break
+        else:
+            groups.append({"channel": entry["channel"], "place": entry["place"], "bits": [entry]})
+
+    # Feed each group from a buffer beside an early tap, with a repeater near a far group
+    # A buffer that already feeds a group of the slice may feed the next one too.
+    sources = []
+    for index, group in enumerate(groups):
+        spread = max(distance(group["place"], entry["place"]) for entry in group["bits"])
+        required = min(entry["required"] for entry in group["bits"])
         best = None
-        for spare in nearby:
-            about = spares[spare]
-            output_length = distance(about["place"], anchor)
-            source_length = distance(about["place"], layout.place(entry["gate"]))
-            event_length = distance(about["place"], nearest(layout, entry["event"], about["place"]))
-            for channel, net, polarity in taps:
-                if channel != entry["channel"] or polarity != "-":
+        for source in sources:
+            if source["channel"] != group["channel"]:
+                continue
+            length = distance(source["place"], group["place"]) + spread
+            estimate = required - source["start"] - feed_ns(length) - GATE_NS - SHARED_NS
+            if best is None or estimate > best[0]:
+                best = (estimate, source["buffer"], source["tap"], source["tap_length"], source["start"], source)
+        for buffer, about in list(buffers.items()) + list(inverters.items()):
+            if buffer in used:
+                continue
+            strength = 4.0 if about["kind"] == "buffer" else 2.0
+            for channel, net, polarity in source_taps:
+                if channel != group["channel"] or (polarity == "-") != (about["kind"] == "buffer"):
+                    continue
+                tap_length = distance(about["place"], nearest(layout, net, about["place"]))
+                if tap_length > FEED_TAP_UM:
                     continue
                 tap_slack, tap_arrival = slack[("tap", net)]
-                tap_length = distance(about["place"], nearest(layout, net, about["place"]))
-                path_slack = required - tap_arrival - WIRE_NS_PER_UM * (tap_length + output_length) - GATE_NS
-                next_slack = d_slack - WIRE_NS_PER_UM * (source_length + output_length) - GATE_NS
-                load_slack = tap_slack - WIRE_NS_PER_UM * (tap_length + added.get(net, 0.0))
-                score = min(path_slack, next_slack, load_slack) - WIRE_NS_PER_UM * event_length
-                if best is None or score > best[0]:
-                    best = (score, spare, net, tap_length, output_length, source_length, min(path_slack, next_slack),
-                            load_slack)
+                start = tap_arrival + wire_ns(drive(layout.components[layout.driver[net][0]][0]), tap_length)
+                length = distance(about["place"], group["place"]) + spread
+                estimate = required - start - feed_ns(min(length, REPEAT_UM), strength) - GATE_NS
+                if length > REPEAT_UM:
+                    estimate -= feed_ns(length - REPEAT_UM)
+                if best is None or estimate > best[0]:
+                    best = (estimate, buffer, net, tap_length, start, None)
         if best is None:
-            raise CheckError(f"no free spare and tap for {entry['flop']}")
-        score, spare, tap, tap_length, output_length, source_length, path_slack, load_slack = best
-        used.add(spare)
-        added[tap] = added.get(tap, 0.0) + tap_length
-        about = spares[spare]
+            raise CheckError(f"slice {group['channel']}: no free buffer within {FEED_TAP_UM} um of a tap")
+        estimate, buffer, net, tap_length, start, shared = best
+
+        # Repeaters along the way to a far group, one every REPEAT_UM at most
+        starts = {**buffers, **inverters}
+        origin = starts[buffer]["place"]
+        target = group["place"]
+        stages = math.ceil(distance(origin, target) / REPEAT_UM)
+        repeaters = []
+        for stage in range(1, stages):
+            point = (origin[0] + (target[0] - origin[0]) * stage / stages,
+                     origin[1] + (target[1] - origin[1]) * stage / stages)
+            free = sorted((distance(about["place"], point), other) for other, about in buffers.items()
+                          if other not in used and other != buffer and other not in repeaters)
+            if not free or free[0][0] > REPEATER_UM:
+                raise CheckError(f"slice {group['channel']}: no free buffer within {REPEATER_UM} um of {point}")
+            repeaters.append(free[0][1])
+        places = [origin] + [buffers[other]["place"] for other in repeaters]
+        strengths = [4.0 if buffer in buffers else 2.0] + [4.0] * len(repeaters)
+        estimate = required - start - GATE_NS - feed_ns(distance(places[-1], target) + spread, strengths[-1])
+        for first, second, strength in zip(places, places[1:], strengths):
+            estimate -= feed_ns(distance(first, second), strength)
+        if shared:
+            source = shared["net"]
+        else:
+            used.add(buffer)
+            source = f"eco2_slice{group['channel']}_clear_{index}"
+            rows += [("net", source, "-", "-"), ("spare", buffer, "A", net), ("spare", buffer, "Y", source)]
+            sources.append({"channel": group["channel"], "buffer": buffer, "place": starts[buffer]["place"],
+                            "tap": net, "tap_length": tap_length, "start": start, "net": source})
+        fed = source
+        for number, repeater in enumerate(repeaters):
+            used.add(repeater)
+            driven = f"eco2_slice{group['channel']}_clear_{index}_{number}"
+            rows += [("net", driven, "-", "-"), ("spare", repeater, "A", fed), ("spare", repeater, "Y", driven)]
+            fed = driven
+        say(f"slice {group['channel']}: buffer {buffer} takes tap {net} at {tap_length:.1f} um and feeds "
+            f"{len(group['bits'])} bits{' through ' + ', '.join(repeaters) if repeaters else ''}, estimated slack "
+            f"{estimate * 1000:.0f} ps")
+        for entry in group["bits"]:
+            last = starts[repeaters[-1] if repeaters else buffer]["place"]
+            entry.update(tap=fed, tap_length=distance(last, entry["place"]),
+                         feed=",".join([buffer] + repeaters), estimate=estimate)
+
+    # Wire each bit
+    for entry in bits:
+        spare = entry["spare"]
         new_net = f"eco2_slice{entry['channel']}_events_{entry['bit']}"
-        rows.append(("net", new_net, "-", "-"))
-        rows += [("spare", spare, "A1", entry["next"]), ("spare", spare, "B1", entry["event"]),
-                 ("spare", spare, "B2", tap), ("spare", spare, "C1", f"spare_{about['module']}_high"),
+        rows += [("net", new_net, "-", "-"), ("spare", spare, "A1", entry["next"]), ("spare", spare, "B1", entry["event"]),
+                 ("spare", spare, "B2", entry["tap"]), ("spare", spare, "C1", f"spare_{gates[spare]['module']}_high"),
                  ("spare", spare, "Y", new_net), ("move", entry["flop"], "D", new_net)]
-        say(f"slice {entry['channel']} bit {entry['bit']}: {spare} {output_length:.1f} um from the flip-flop and "
-            f"{source_length:.1f} um from its gate, tap {tap} at {tap_length:.1f} um, estimated slack "
-            f"{path_slack * 1000:.0f} ps on the bit and {load_slack * 1000:.0f} ps on the tap")
-        entry.update(spare=spare, kind=BIT_KIND, tap=tap, tap_length=tap_length, output_length=output_length,
-                     source_length=source_length, path_slack=path_slack, load_slack=load_slack)
+        entry.update(kind=BIT_KIND, path_slack=entry["estimate"], load_slack=0.0)
+        say(f"slice {entry['channel']} bit {entry['bit']}: {spare} {entry['output_length']:.1f} um from the "
+            f"flip-flop, clear from {entry['tap']} at {entry['tap_length']:.1f} um, estimated slack "
+            f"{entry['estimate'] * 1000:.0f} ps")
     return rows
 
 
@@ -427,11 +560,12 @@ def main():
                 output.write("\t".join(row) + "\n")
         if args.report:
             with open(args.report, "w") as report:
-                report.write("slice\tbit\tkind\tspare\ttap\ttap_um\tflop_um\tgate_um\tbit_slack_ps\ttap_slack_ps\n")
+                report.write("slice\tbit\tkind\tspare\tbuffer\ttap\ttap_um\tflop_um\tgate_um\tbit_slack_ps\n")
                 for entry in bits:
-                    report.write(f"{entry['channel']}\t{entry['bit']}\t{entry['kind']}\t{entry['spare']}\t{entry['tap']}\t"
+                    report.write(f"{entry['channel']}\t{entry['bit']}\t{entry['kind']}\t{entry['spare']}\t"
+                                 f"{entry['feed']}\t{entry['tap']}\t"
                                  f"{entry['tap_length']:.1f}\t{entry['output_length']:.1f}\t{entry['source_length']:.1f}\t"
-                                 f"{entry['path_slack'] * 1000:.0f}\t{entry['load_slack'] * 1000:.0f}\n")
+                                 f"{entry['path_slack'] * 1000:.0f}\n")
         say(f"wrote {len(rows)} lines to {args.output}")
     except CheckError as error:
         say(f"cannot run: {error}")

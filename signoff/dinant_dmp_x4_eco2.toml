@@ -8,12 +8,12 @@ def = "build/x4_eco2/route/final/dinant_dmp.def"
 gds = "build/x4_eco2/route/final/dinant_dmp.gds"
 
 # start: release 2.2's final routed database, fill in, as make VARIANT=x4_spares final writes it
-# The fix takes spares and wires alone, so every cell keeps its place and every layer above M4 stays.
+# The fix takes spares and wires alone, so every cell keeps its place and every layer above M6 stays.
 [frozen]
 start = "build/x4_spares/route/final/dinant_dmp.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only fix from release 2.2's spare cells, routed on M1 to M4 and vias V1 to V3"
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only fix from release 2.2's spare cells, routed on M2 to M6 with vias V1 to V5"
 
 # cells: none added, removed, moved or resized
 [[goal]]

@@ -67,12 +67,12 @@ $(ECO_SLACK): $(ECO_TAPS) $(ECO_DIR)/tap_slack.tcl constraints/func.sdc constrai
 plan: $(ECO_PLAN)
 $(ECO_PLAN): $(ECO_TAPS) $(ECO_SLACK) scripts/spare_fix.py
 	python3 scripts/spare_fix.py plan $(ECO_FIX_ARGUMENTS) --slack $(ECO_SLACK) --output $@.new \
-		--top-level 4 --report $(ECO_STAGE_DIR)/bits.tsv | tee $(ECO_STAGE_DIR)/plan.log
+		--top-level 6 --report $(ECO_STAGE_DIR)/bits.tsv | tee $(ECO_STAGE_DIR)/plan.log
 	mv $@.new $@
 
 # Metal-only stage
-# The fix is routed on M2 to M4 alone, so that M5 and above keep release 2.2's shapes.
-ECO_ROUTING = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M4
+# The fix is routed on M2 to M6 alone, so that M7 and above keep release 2.2's shapes.
+ECO_ROUTING = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6
 ECO_SETTINGS = PLATFORM_DIR=$(PLATFORM_DIR) ECO_START_DB=$(ECO_START_DB) ECO_PLAN=$(ECO_PLAN) \
 	ECO_REPORT_DIR=$(ECO_STAGE_DIR) ECO_OUT_DB=$(RESULTS)/5_route.odb $(ECO_ROUTING)
 ECO_INPUTS := $(ECO_START_DB) $(ECO_START_RESULTS)/6_final.sdc $(ECO_START_RESULTS)/scan_chains.txt $(ECO_PLAN) \
