@@ -20,6 +20,7 @@ sim-bench:
 # Build the bench in Verilator as the sign-off bench check does, then run one entry
 $(SIM_BUILD)/verilator/bench: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	rm -rf $(SIM_BUILD)/verilator
+	mkdir -p $(SIM_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY --x-initial unique --x-assign unique --top-module dinant_dmp_tb \
 		--Mdir $(SIM_BUILD)/verilator -o bench -Irtl $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) --build-jobs 8 -CFLAGS -O1 \
