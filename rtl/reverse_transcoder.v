@@ -18,8 +18,8 @@ module reverse_transcoder (
   output reg         tx_valid
 );
 
-  localparam [1:0] SYNC_DATA = 2'b01;
-  localparam [1:0] SYNC_CONTROL = 2'b10;
+  localparam [1:0] SYNC_DATA = 2'b10;
+  localparam [1:0] SYNC_CONTROL = 2'b01;
   localparam [65:0] ERROR_BLOCK = {{8{7'h1E}}, 8'h1E, SYNC_CONTROL};
 
   // Sequence tables hold four bits for each state before a step (UNKNOWN in [3:0], IDLE in [7:4],

@@ -53,7 +53,7 @@ module stream_checker (
     for (b = 0; b < 2; b = b + 1) begin : classify
       wire [65:0] block = tx_data[66*b +: 66];
       wire [7:0]  block_type = block[9:2];
-      wire        control = block[1:0] == 2'b10;
+      wire        control = block[1:0] == 2'b01;
       wire [3:0]  terminate = terminate_size(block_type);
       wire [7:1]  byte_zero;
       wire [7:0]  trailing_zero;
@@ -67,7 +67,7 @@ module stream_checker (
       end
       assign trailing_zero[7] = 1'b1;
 
-      assign is_data[b] = tx_valid & (block[1:0] == 2'b01);
+      assign is_data[b] = tx_valid & (block[1:0] == 2'b10);
       assign is_start[b] = tx_valid & control & (block_type == 8'h78);
       assign is_idle[b] = tx_valid & control & (((block_type == 8'h1E) & trailing_zero[0]) | (block_type == 8'h4B));
       assign is_terminate[b] = tx_valid & control & terminate[3] & trailing_zero[terminate[2:0]];
