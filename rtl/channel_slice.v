@@ -259,11 +259,24 @@ module channel_slice #(
 
   assign lock_gain = locked & ~locked_previous;
 
+  // Delay the checker's reset
+  // The data-path reset rises with the last pair still on tx_data, and that pair's FCS verdicts
+  // take four more edges to leave the checker. The clock gate stays open through the seven settling
+  // cycles of a disable, so the checker drains before its own reset reaches it.
+  reg  [3:0] checker_rst_delay;
+  wire       checker_rst;
+
+  always @(posedge clk) begin
+    checker_rst_delay <= {checker_rst_delay[2:0], dp_rst};
+  end
+
+  assign checker_rst = checker_rst_delay[3];
+
   // Checker
   stream_checker u_checker (
     .clk               (clk),
     .clk_dp            (clk_dp),
-    .rst               (dp_rst),
+    .rst               (checker_rst),
     .tx_data           (tx_data),
     .tx_valid          (tx_valid),
     .restart           (restart),

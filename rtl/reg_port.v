@@ -29,9 +29,20 @@ module reg_port (
     .q   (ack_sync)
   );
 
+  // Hold starts off for two cycles after a reset
+  // The acknowledge synchronizer has no reset and can still carry an acknowledge of an access cut by
+  // the reset. Two cycles flush it, and the core has seen the request fall long before.
+  reg reset_hold_1;
+  reg reset_hold_2;
+
+  always @(posedge clk) begin
+    reset_hold_1 <= rst;
+    reset_hold_2 <= reset_hold_1;
+  end
+
   // Start only once the core has dropped the previous acknowledge
   assign idle = ~request_level & ~reg_ack;
-  assign start = ~rst & idle & reg_req & ~ack_sync;
+  assign start = ~rst & ~reset_hold_1 & ~reset_hold_2 & idle & reg_req & ~ack_sync;
 
   // Hold the access for the core
   // These registers have no reset, so a register reset never changes what the core may be sampling.
