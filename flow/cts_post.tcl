@@ -56,11 +56,11 @@ puts "cts: $port_drivers analyzer outputs given a driver of their own"
 # Repair slew on the scan nets in shift mode
 # Functional mode holds scan_in and scan_en constant, and a constant net has no slew, so no repair so far has seen
 # them. A chain's first flip-flop can stand 250 um from its input buffer, and sign-off measured 0.35 ns there. The
-# shift SDC is read over the functional one, as for the hold repair below, and scan_en is freed for this repair only.
-unset_case_analysis [get_ports {scan_in[*]}]
+# shift SDC is read over the functional one, as for the hold repair below, so the functional settings on the scan
+# ports are taken back first.
+unset_case_analysis [get_ports {scan_in[*] scan_en}]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 read_sdc $::env(SHIFT_SDC)
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
@@ -82,23 +82,23 @@ set functional_setup [worst_slack -max]
 set functional_hold [worst_slack -min]
 
 # Repair hold in shift mode
-# Shift mode times the scan inputs, which functional mode holds at 0, so the first SI pin of each chain is checked
-# only here. Its SDC is read over the functional one, so the two functional-only settings on the scan ports are taken
-# back first.
-unset_case_analysis [get_ports {scan_in[*]}]
+# Shift mode times the scan inputs and scan_en, which functional mode holds at 0, so the first SI pin of each chain
+# and the SE and TE pins are checked only here. Its SDC is read over the functional one, so the functional-only
+# settings on the scan ports are taken back first.
+unset_case_analysis [get_ports {scan_in[*] scan_en}]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "cts: shift mode before repair, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
-# Limit the repair to the paths from the scan inputs
+# Limit the repair to the paths from the scan ports
 # These hold exceptions live only in this session and are never written out. The register and other port paths
 # are the same as in functional mode, where they were repaired already, and a wider margin on them cost about 2,700
 # buffers and 11 ps of functional setup.
 set other_inputs {}
 foreach port [all_inputs] {
-    if {![string match scan_in* [get_name $port]] && ![string match clk_* [get_name $port]]} {
+    if {![string match scan_* [get_name $port]] && ![string match clk_* [get_name $port]]} {
         lappend other_inputs $port
     }
 }

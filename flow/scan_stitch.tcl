@@ -206,3 +206,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr buffered
 }
 puts "scan stitch: $buffered scan outputs buffered at their pins"
+
+# Buffer scan_en at its pin
+# Functional mode holds scan_en at a constant, so the placement's port buffering passes it by and the pin would
+# drive the enable tree's first cells directly. Shift mode times it like any input, which wants a buffer there.
+set scan_enable [$block findBTerm scan_en]
+set enable_net [$scan_enable getNet]
+set enable_loads [lsearch -all -inline -not [$enable_net getITerms] NULL]
+set driver [driver_of $enable_net]
+if {$driver ne "NULL"} {
+    error "scan_en is driven by [[$driver getInst] getName] inside the block"
+}
+set pin [$scan_enable getBBox]
+set x [expr {min(max([$pin xMin], [[$block getCoreArea] xMin] + 1000), [[$block getCoreArea] xMax] - 1000)}]
+set y [expr {min(max([$pin yMin], [[$block getCoreArea] yMin] + 1000), [[$block getCoreArea] yMax] - 1000)}]
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set enable_buffer [odb::dbInst_create $block $master scan_en_buffer]
+$enable_buffer setLocation $x $y
+$enable_buffer setPlacementStatus PLACED
+set buffered_net [odb::dbNet_create $block scan_en_buffered]
+foreach iterm $enable_loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+}
+[$enable_buffer findITerm A] connect $enable_net
+[$enable_buffer findITerm Y] connect $buffered_net
+puts "scan stitch: scan_en buffered at its pin for [llength $enable_loads] loads"

@@ -146,8 +146,12 @@ if {"liberty" in $views || "sdc" in $views} {
 }
 
 # Write the timing model
+# Functional mode holds scan_en at 0, which would leave the model without arcs to the SE and clock-gate TE pins, so
+# the case value is taken back for the model alone and put back before the constraints are written.
 if {"liberty" in $views} {
+    unset_case_analysis [get_ports scan_en]
     write_timing_model -library_name dinant_dmp_$corner -cell_name dinant_dmp $view_dir/dinant_dmp_$corner.lib
+    set_case_analysis 0 [get_ports scan_en]
     say "wrote the $corner timing model"
 }
 
