@@ -178,7 +178,11 @@ for a cycle with at least one occurrence of its event. The event bits and the
 latency from the payload word to ``tx_data`` are given in the specification.
 
 While the core is in reset, and while a slice is disabled, its ``tx_valid``,
-``tx_data`` and ``tx_event`` are 0.
+``tx_data`` and ``tx_event`` are 0. The ``tx_event`` pulses of the blocks that
+left just before a disable can follow up to five cycles after ``tx_valid``
+falls, and those blocks and frames are counted. A store restart, a disable or
+a core reset stops ``tx_valid`` when it acts, also within the four cycles of a block, so the
+last block before it may leave in part.
 
 
 Register port
@@ -322,7 +326,9 @@ Fields
      - 1
      - IN_FRAME
      - 0
-     - the demapper is in frame with a known Cm
+     - the demapper is in frame and does not drop the current frame, so 0
+       during the dropped first frame after going in frame and during a frame
+       dropped for a Cm range error
    * - STATUS
      - 2
      - ENABLED
@@ -355,8 +361,8 @@ a bit that reads 1 between your read and your write-back merges into that bit
 and is cleared with it. A pulse on a bit that you read as 0, or in the cycle of
 the write itself, stays set, so a new event is never lost to a clear. Read the
 counters where you need every occurrence. A core reset clears EVENTS, and a
-register reset alone leaves it. A disabled slice raises no event, so its bits
-keep their value while it is disabled, until a CLEAR from release 2.3 clears
+register reset alone leaves it. A disabled slice raises no event once the
+events of its last blocks have arrived, so its bits keep their value while it is disabled, until a CLEAR from release 2.3 clears
 them. The order of the bits and the events
 behind them are given in the specification.
 
@@ -420,9 +426,10 @@ Register reset alone
 
 While ``rst_reg_n`` is low the register side is idle, with ``reg_ack`` and
 ``reg_rdata`` at 0, and ``reg_req`` is ignored. Traffic, configuration,
-counters and EVENTS continue. A request still high when the reset ends is served then, and
-an access started in the first ``clk_reg`` cycle after the reset ends is served
-normally.
+counters and EVENTS continue. The register side takes no request in the two
+``clk_reg`` cycles after the reset ends. A request still high when the reset
+ends, or raised in the first ``clk_reg`` cycle after it, is taken then and
+served normally.
 
 Both resets
 -----------

@@ -158,9 +158,11 @@ CB TYPE 0 is a header error.
 66-bit block
 ------------
 
-On ``tx_data`` a 66-bit block has its sync header in bits ``[1:0]`` (``2'b01``
-data, ``2'b10`` control) and its payload in bits ``[65:2]``, payload byte ``k`` in
-bits ``[2+8k+7:2+8k]``. Payload byte 0 of a control block is its block type. The
+On ``tx_data`` a 66-bit block has its sync header in bits ``[1:0]`` and its
+payload in bits ``[65:2]``, payload byte ``k`` in bits ``[2+8k+7:2+8k]``. Block
+bit 0 is sent first, so the standard's sync header 01 of a data block reads
+``2'b10`` in ``tx_data[1:0]`` and the 10 of a control block reads ``2'b01``.
+Payload byte 0 of a control block is its block type. The
 blocks follow the Ethernet standard's 64B/66B PCS clause.
 
 
@@ -205,8 +207,10 @@ so that frame is dropped and its Cm kept.
 
 A Cm above 15,200 is a Cm range error, and the frame it announces is dropped
 whole. A valid Cm that differs from the previous valid Cm by more than CM_STEP
-is a Cm step error, and the new Cm is used anyway. The first Cm after going in
-frame or after a range error is not step-checked.
+is a Cm step error, and the new Cm is used anyway. The Cm read with the frame
+start that puts the demapper in frame, and the one read with the first frame
+start after a Cm range error, are not step-checked. The Cm read with the next
+frame start is checked against it.
 
 Each data byte is written to the store in order, and the store's byte write
 pointer advances by the number of data bytes in the word.
@@ -284,8 +288,9 @@ behaviour.
 Occupancy and restart
 ---------------------
 
-The occupancy is the live write word pointer minus the aligner's word pointer
-W. The store overflows when the occupancy exceeds OCC_LIMIT. In normal traffic
+The occupancy is the write word pointer of the bytes already written to the
+macros minus the aligner's current word pointer W, taken at every edge. The
+store overflows when the occupancy exceeds OCC_LIMIT. In normal traffic
 the store holds about F + 6 words, so an overflow shows a fill or a limit set
 beyond the traffic. The store underflows when the delayed write pointer falls
 behind the end of the last block the aligner has read.
@@ -299,6 +304,11 @@ Either case raises a store event, counts once and restarts the store:
   progress is abandoned without being counted.
 
 The demapper keeps its framing and writes its next data bytes from pointer 0.
+
+The store restarts a few cycles after the occupancy first exceeds OCC_LIMIT or
+the underflow condition holds, and which of the payload words then in the
+demapper are dropped is free. When both happen in one cycle, STORE_OVERFLOW and
+STORE_UNDERFLOW each count once, with one STORE event and one restart.
 
 
 Block aligner
@@ -376,14 +386,19 @@ count and the neutral count restart at 0 after every failure.
 LOCK_GOOD counting blocks in a row, with neutral blocks between them, declare
 lock. The block whose verdict completes the count is the first block emitted.
 Every 257 slips without lock, one sweep of the even offsets, the aligner raises
-a hunt timeout (event LOCK, counter HUNT_TIMEOUT) and restarts its slip count.
-Hunting counts nothing else.
+a hunt timeout (event LOCK, counter HUNT_TIMEOUT). The slip after a loss of lock
+is the first of a new count, and a lock gain, a hunt timeout, a store restart, a
+disable and a core reset restart the count at 0. Hunting counts nothing else.
 
 Only blocks with control rows count toward lock because the rows are not
 scrambled. An idle line repeats one block, and POS bits and all-data payloads
-read as legal flag fields at false offsets. The rebuilt-block checks reject the
-false offsets that show a control row, and the data limit of a little more than
-one longest frame (150 blocks for 9,600 bytes) ends a hunt that sees only data.
+read as legal flag fields at false offsets. The flag and rebuilt-block checks
+reject almost every block at a false offset, and the data limit of a little more
+than one longest frame (150 blocks for 9,600 bytes) ends a hunt that sees only
+data. On Ethernet traffic a block at a false offset still passes every check
+once in a while, so a small LOCK_GOOD, such as 1 or 2, can lock at a false
+offset, and the aligner then emits wrong blocks until the illegal flag fields
+lose lock. The reset value of 64 makes such a lock negligible.
 
 In lock
 -------
@@ -583,6 +598,13 @@ its data-path clock and drives ``tx_valid``, ``tx_data`` and ``tx_event`` to 0,
 while its registers and counters answer and keep their values. Enabling it again
 restarts the data path as after a core reset. The transition raises no event.
 
+Every block that left on ``tx_data`` before ``tx_valid`` stopped is counted, and
+so is every frame whose terminate block left. The checker leaves reset four
+cycles after the rest of the data path, with its clock still running, so the
+classes and FCS verdicts of the last blocks reach the counters, and their
+``tx_event`` pulses can follow up to five cycles after the last ``tx_valid``
+cycle. Only a frame whose terminate block had not left is abandoned.
+
 Reset structure
 ---------------
 
@@ -618,6 +640,12 @@ acknowledge rises. If the synchronized request falls before the access
 completes, the core drops the result and raises no acknowledge, so every
 acknowledge answers the request that is high when it rises.
 
+The acknowledge synchronizer has no reset, so after a register reset it can
+still carry the acknowledge of an access that the reset cut. The register side
+therefore starts no access in the two ``clk_reg`` cycles after its reset ends.
+A request raised in the first cycle after the reset is taken two cycles later
+and served normally.
+
 
 Scan
 ====
@@ -631,7 +659,9 @@ core chains are about 640 long, which shifts in 3.2 us at 5 ns.
 The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread. The flow swaps the
 flip-flops for scan flip-flops and stitches the chains, and ``scan_en`` drives
 only the clock gates' test enables in the RTL. A chain never ends on the first
-stage of a synchronizer.
+stage of a synchronizer. The tester drives ``scan_en`` with 0 to 1 ns of input
+delay, as it drives the scan inputs, and shift mode times it to every scan
+flip-flop and clock-gate test enable, setup at SS and hold at SS and FF.
 
 The macros are not in the chains. Their clocks follow ``scan_en`` as every
 other gate does:
@@ -1006,7 +1036,8 @@ Event                                  Bound
 ``rst_reg_n`` falls                    register side in reset within 3
                                        ``clk_reg`` edges
 ``rst_reg_n`` rises                    register side out of reset within 3
-                                       ``clk_reg`` edges
+                                       ``clk_reg`` edges, and taking requests
+                                       2 edges after that
 ``rst_core_n`` falls                   every core register in reset within 10
                                        ``clk_core`` edges
 ``rst_core_n`` rises                   core registers out of reset no earlier
