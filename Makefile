@@ -7,69 +7,27 @@ SHELL := /bin/bash
 THREADS := 8
 
 # Configuration
-# The three-channel block builds under build/. VARIANT=x4 builds the four-channel derivative, the same RTL with
-# NUM_CHANNELS = 4, under build/x4 with its own outline, sign-off configuration and committed views.
+# The three-channel block builds under build/. VARIANT=x4 builds the four-channel derivative with NUM_CHANNELS = 4
+# under build/x4, with its own outline, sign-off configuration and committed views.
 VARIANT ?=
 ifeq ($(VARIANT),x4)
+# The RTL, model and testbench of the four-channel derivative are copies under build/x4/source with the patches
+# of its releases 2.1 to 2.3 applied, which add the EVENTS register and its clear.
 BUILD_ROOT := build/x4
 SIGNOFF_NAME := dinant_dmp_x4
 LAYOUT_CONFIG := flow/config_x4.mk
+SOURCE_PATCHES := $(sort $(wildcard eco/eco1/*.patch)) $(sort $(wildcard eco/spares/*.patch)) \
+	$(sort $(wildcard eco/eco2/*.patch))
+ECO_SOURCE := $(BUILD_ROOT)/source
+RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/*.v)))
 RTL_DEFINES := DINANT_DMP_CHANNELS=4
 CHANNELS_BUILT := 4
 SRAM_COUNT := 32
 VIEWS_COMMITTED ?= views/x4
 PICTURE_PREFIX := runs/x4_
 CLOCK_OFFSETS_TABLE := flow/clock_offsets_x4.tsv
+CHECKS_XCHECK_BENCH := $(ECO_SOURCE)/tests/xcheck/x_check_tb.sv
 # The four-channel sign-off runs on 8 cores, so that its peak memory stays within the machine's 48 GB.
-SIGNOFF_JOBS := -j 8
-else ifeq ($(VARIANT),x4_eco1)
-# Release 2.1 of the four-channel derivative: the sticky events ECO on release 2.0's routed database, with the RTL,
-# model and testbench patched in a copy under build/x4_eco1/source.
-BUILD_ROOT := build/x4_eco1
-SIGNOFF_NAME := dinant_dmp_x4_eco1
-LAYOUT_CONFIG := flow/config_x4.mk
-ECO_NAME := eco1
-ECO_SOURCE := $(BUILD_ROOT)/source
-RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/*.v)))
-RTL_DEFINES := DINANT_DMP_CHANNELS=4
-CHANNELS_BUILT := 4
-SRAM_COUNT := 32
-VIEWS_COMMITTED ?= views/x4_eco1
-PICTURE_PREFIX := runs/x4_eco1_
-CLOCK_OFFSETS_TABLE :=
-SIGNOFF_JOBS := -j 8
-else ifeq ($(VARIANT),x4_spares)
-# Release 2.2 of the four-channel derivative: spare modules on release 2.1's routed database, with release 2.1's
-# patches and this release's bench patch applied to a copy under build/x4_spares/source.
-BUILD_ROOT := build/x4_spares
-SIGNOFF_NAME := dinant_dmp_x4_spares
-LAYOUT_CONFIG := flow/config_x4.mk
-ECO_NAME := spares
-ECO_SOURCE := $(BUILD_ROOT)/source
-RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/*.v)))
-RTL_DEFINES := DINANT_DMP_CHANNELS=4
-CHANNELS_BUILT := 4
-SRAM_COUNT := 32
-VIEWS_COMMITTED ?= views/x4_spares
-PICTURE_PREFIX := runs/x4_spares_
-CLOCK_OFFSETS_TABLE :=
-SIGNOFF_JOBS := -j 8
-else ifeq ($(VARIANT),x4_eco2)
-# Release 2.3 of the four-channel derivative: the EVENTS clear, made from release 2.2's spares on its final routed
-# database with metal and vias alone, with the patches of releases 2.1, 2.2 and 2.3 applied to a copy under
-# build/x4_eco2/source.
-BUILD_ROOT := build/x4_eco2
-SIGNOFF_NAME := dinant_dmp_x4_eco2
-LAYOUT_CONFIG := flow/config_x4.mk
-ECO_NAME := eco2
-ECO_SOURCE := $(BUILD_ROOT)/source
-RTL_FILES := $(addprefix $(ECO_SOURCE)/,$(sort $(wildcard rtl/*.v)))
-RTL_DEFINES := DINANT_DMP_CHANNELS=4
-CHANNELS_BUILT := 4
-SRAM_COUNT := 32
-VIEWS_COMMITTED ?= views/x4_eco2
-PICTURE_PREFIX := runs/x4_eco2_
-CLOCK_OFFSETS_TABLE :=
 SIGNOFF_JOBS := -j 8
 else ifeq ($(VARIANT),)
 BUILD_ROOT := build
@@ -83,7 +41,7 @@ PICTURE_PREFIX := runs/
 CLOCK_OFFSETS_TABLE :=
 SIGNOFF_JOBS :=
 else
-$(error VARIANT is empty for the three-channel block, x4 for the four-channel one, x4_eco1, x4_spares or x4_eco2 for its ECOs, not '$(VARIANT)')
+$(error VARIANT is empty for the three-channel block or x4 for the four-channel one, not '$(VARIANT)')
 endif
 LAYOUT_SETTINGS := $(sort flow/config.mk $(LAYOUT_CONFIG))
 
@@ -208,14 +166,11 @@ $(RESULTS)/4_cts.odb: $(BUILD)/stamps/cts
 	$(call stage_report,cts,4_cts)
 
 # Global and detailed routing with antenna repair and fill cells, restarting from the saved tree
-# An ECO's routed database comes from its own stage instead, in its eco.mk.
-ifeq ($(ECO_NAME),)
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(BUILD)/stamps/route
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ROUTE_LAYOUT_MAKE) $(call keep_results,$(CTS_RESULTS)) route
 	$(call stage_report,route,5_route)
-endif
 
 # Final report, GDS, DEF, netlist and picture, restarting from the saved routing
 ROUTE_DIR := $(BUILD_ROOT)/route
@@ -299,8 +254,22 @@ check-final: $(FINAL_DIR)/dinant_dmp.def
 # Flow for CI, from a clean build folder
 # Each step runs in its own make call so that its progress and failure show by name.
 CI_STEPS := synth floorplan place report early-signoff check equiv cts route final check-final check-routed equiv-final views
-ifneq ($(ECO_NAME),)
-include eco/$(ECO_NAME)/eco.mk
+# Patched copies of the RTL, model and testbench
+ifneq ($(SOURCE_PATCHES),)
+CI_STEPS := sources $(CI_STEPS)
+SOURCE_ORIGINALS := $(sort $(wildcard rtl/*.v tb/*.sv tb/*.f tb/models/*.v model/*.py model/*.rst tests/xcheck/*.sv))
+.PHONY: sources
+sources: $(ECO_SOURCE)/stamp
+$(ECO_SOURCE)/stamp: $(SOURCE_PATCHES) $(SOURCE_ORIGINALS)
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp --parents $(SOURCE_ORIGINALS) $(ECO_SOURCE)/
+	for patch in $(SOURCE_PATCHES); do \
+		echo "sources: applying $$patch"; \
+		patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	touch $@
+$(RTL_FILES): $(ECO_SOURCE)/stamp ;
 endif
 ci-flow:
 	@echo "ci-flow: removing $(BUILD) and the routed reports and products"
@@ -313,11 +282,9 @@ ci-flow:
 	echo "ci-flow: passed in $$(( $$(date +%s) - start )) s"
 
 # Small layout picture for the README
-ifeq ($(ECO_NAME),)
 picture: $(PLACED_DIR)/dinant_dmp.def
 	convert $(PLACED_DIR)/dinant_dmp.png -resize 320x -colors 32 PNG8:$(PICTURE_PREFIX)placed.png
 	convert $(FINAL_DIR)/dinant_dmp.png -resize 320x -colors 32 PNG8:$(PICTURE_PREFIX)routed.png
-endif
 
 # Scan shift and reset checks on the flow's netlists
 CHECKS_RESULTS := $(RESULTS)
@@ -367,28 +334,10 @@ signoff:
 		exit $$status
 
 # Four-channel shortcuts
-X4_TARGETS := flow synth place cts route final check-routed equiv-final views views-update signoff layout-checks \
+X4_TARGETS := sources flow synth place cts route final check-routed equiv-final views views-update signoff layout-checks \
 	model-check scan-shift x-check picture ci-flow clock-offsets
 $(addprefix x4-,$(X4_TARGETS)):
 	$(MAKE) --no-print-directory VARIANT=x4 $(@:x4-%=%)
-
-# Release 2.1 shortcuts
-X4_ECO1_TARGETS := ci-flow eco final check-final check-routed equiv-final views views-update signoff layout-checks \
-	model-check scan-shift x-check picture sources
-$(addprefix x4-eco1-,$(X4_ECO1_TARGETS)):
-	$(MAKE) --no-print-directory VARIANT=x4_eco1 $(@:x4-eco1-%=%)
-
-# Release 2.2 shortcuts
-X4_SPARES_TARGETS := ci-flow spares final check-final check-routed spare-check equiv-final views views-update signoff \
-	layout-checks model-check scan-shift x-check picture sources plan
-$(addprefix x4-spares-,$(X4_SPARES_TARGETS)):
-	$(MAKE) --no-print-directory VARIANT=x4_spares $(@:x4-spares-%=%)
-
-# Release 2.3 shortcuts
-X4_ECO2_TARGETS := ci-flow find plan eco final check-final check-routed mask-list spare-check equiv-final views \
-	views-update signoff layout-checks model-check scan-shift x-check picture sources
-$(addprefix x4-eco2-,$(X4_ECO2_TARGETS)):
-	$(MAKE) --no-print-directory VARIANT=x4_eco2 $(@:x4-eco2-%=%)
 
 # Targets of both configurations
 help:
@@ -403,35 +352,20 @@ help:
 	@echo "  make x4-signoff               clean build, whole sign-off of signoff/dinant_dmp_x4.toml and the own checks"
 	@echo "  make x4-views | x4-views-update"
 	@echo "  make x4-layout-checks | x4-model-check | x4-scan-shift | x4-x-check"
-	@echo "Release 2.1 of the four-channel derivative (build/x4_eco1/), the ECO on release 2.0's routed database:"
-	@echo "  make x4-eco1-ci-flow          release 2.0 checked unchanged, patched sources, ECO, final layout, checks"
-	@echo "  make x4-eco1-signoff          the same from a clean build, then signoff/dinant_dmp_x4_eco1.toml and own checks"
-	@echo "  make x4-eco1-views | x4-eco1-views-update | x4-eco1-layout-checks | x4-eco1-scan-shift"
-	@echo "Release 2.2 of the four-channel derivative (build/x4_spares/), spare modules on release 2.1's routed database:"
-	@echo "  make x4-spares-ci-flow        releases 2.0 and 2.1 checked unchanged, sources, spares, final layout, checks"
-	@echo "  make x4-spares-signoff        the same from a clean build, then signoff/dinant_dmp_x4_spares.toml and own checks"
-	@echo "  make x4-spares-spare-check | x4-spares-views | x4-spares-views-update | x4-spares-scan-shift"
-	@echo "Release 2.3 of the four-channel derivative (build/x4_eco2/), the EVENTS clear from release 2.2's spares:"
-	@echo "  make x4-eco2-ci-flow          releases 2.0 to 2.2 checked unchanged, sources, plan, fix, final layout, checks"
-	@echo "  make x4-eco2-signoff          the same from a clean build, then signoff/dinant_dmp_x4_eco2.toml and own checks"
-	@echo "  make x4-eco2-mask-list | x4-eco2-spare-check | x4-eco2-views | x4-eco2-views-update | x4-eco2-scan-shift"
 	@echo "CI: make ci (every configuration)"
 
 # Everything CI runs, in order
 # The sign-off command judges the RTL, the bench and its mutants; the rest are the project's own steps. The
-# four-channel derivative gets its bench on the RTL and its flow through routing with the early sign-off, and its
-# release 2.1 the bench on the patched RTL and the ECO on that routed database, and so on for releases 2.2 and 2.3.
+# four-channel derivative gets its patched sources, its bench and its flow through routing with the early sign-off.
 SIGNOFF_CI_DIR := build/signoff/ci
 SIGNOFF_CI_X4_DIR := build/x4/signoff/ci
-SIGNOFF_CI_ECO1_DIR := build/x4_eco1/signoff/ci
-SIGNOFF_CI_SPARES_DIR := build/x4_spares/signoff/ci
-SIGNOFF_CI_ECO2_DIR := build/x4_eco2/signoff/ci
 ci:
-	mkdir -p build/signoff build/x4/signoff build/x4_eco1/signoff build/x4_spares/signoff build/x4_eco2/signoff
+	mkdir -p build/signoff build/x4/signoff
 	@echo "ci: model self-test"
 	python3 model/selftest.py
 	@echo "ci: regenerating the test cases"
 	python3 model/make_cases.py > build/make_cases.log 2>&1 || (tail -20 build/make_cases.log; false)
+	python3 tests/cases/disable_counts/make_case.py >> build/make_cases.log 2>&1 || (tail -20 build/make_cases.log; false)
 	git diff --exit-code --stat -- tests/cases
 	@echo "ci: documents"
 	for file in README.rst doc/*.rst runs/*.rst tests/cases/README.rst model/README.rst tools/README.rst; do \
@@ -448,7 +382,8 @@ ci:
 	$(MAKE) --no-print-directory scan-shift x-check
 	@echo "ci: timing models against the routed netlist"
 	$(MAKE) --no-print-directory model-check
-	@echo "ci: four-channel sign-off of the RTL and the bench"
+	@echo "ci: four-channel sign-off of the patched RTL and the bench"
+	$(MAKE) --no-print-directory VARIANT=x4 sources
 	signoff run signoff/dinant_dmp_x4.toml --only lock,design,bench --out $(SIGNOFF_CI_X4_DIR) > $(SIGNOFF_CI_X4_DIR).log 2>&1 \
 		|| (cat $(SIGNOFF_CI_X4_DIR).log; false)
 	@cat $(SIGNOFF_CI_X4_DIR).log
@@ -456,20 +391,6 @@ ci:
 	$(MAKE) --no-print-directory VARIANT=x4 ci-flow
 	@echo "ci: four-channel scan shift and reset checks"
 	$(MAKE) --no-print-directory VARIANT=x4 scan-shift x-check
-	@echo "ci: release 2.1 sign-off of the patched RTL and bench"
-	$(MAKE) --no-print-directory VARIANT=x4_eco1 sources
-	signoff run signoff/dinant_dmp_x4_eco1.toml --only lock,design,bench --out $(SIGNOFF_CI_ECO1_DIR) > $(SIGNOFF_CI_ECO1_DIR).log 2>&1 \
-		|| (cat $(SIGNOFF_CI_ECO1_DIR).log; false)
-	@cat $(SIGNOFF_CI_ECO1_DIR).log
-	@echo "ci: release 2.1 ECO on the four-channel routed database"
-	$(MAKE) --no-print-directory VARIANT=x4_eco1 ci-flow
-	@echo "ci: release 2.2 sign-off of the patched RTL and bench"
-	$(MAKE) --no-print-directory VARIANT=x4_spares sources
-	signoff run signoff/dinant_dmp_x4_spares.toml --only lock,design,bench --out $(SIGNOFF_CI_SPARES_DIR) \
-		> $(SIGNOFF_CI_SPARES_DIR).log 2>&1 || (cat $(SIGNOFF_CI_SPARES_DIR).log; false)
-	@cat $(SIGNOFF_CI_SPARES_DIR).log
-	@echo "ci: release 2.2 spares on release 2.1's routed database"
-	$(MAKE) --no-print-directory VARIANT=x4_spares ci-flow
 	@echo "ci: passed"
 
 clean:

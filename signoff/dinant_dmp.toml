@@ -78,6 +78,12 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled only by its own two-flop synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "the same pins in shift mode, where scan_en is timed and not a constant, so each reaches its synchronizer's first stage through the scan multiplexer's data input"
+
 # channel 3, not built with three channels
 [[allow]]
 what = "unread_input"
@@ -198,4 +204,19 @@ release = true
 [[fault]]
 patch = "tests/faults/read_gate_block_only.patch"
 fails = "bench:run/test=workload"
+release = true
+
+[[fault]]
+patch = "tests/faults/sync_header_reversed.patch"
+fails = "bench:run/test=workload"
+release = true
+
+[[fault]]
+patch = "tests/faults/checker_reset_short.patch"
+fails = "bench:run/test=disable"
+release = true
+
+[[fault]]
+patch = "tests/faults/reg_start_after_reset.patch"
+fails = "bench:run/test=reg_reset"
 release = true

@@ -87,6 +87,12 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each sampled only by its own two-flop synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "the same pins in shift mode, where scan_en is timed and not a constant, so each reaches its synchronizer's first stage through the scan multiplexer's data input"
+
 # committed hand-off views, equal to the ones that make views builds
 [[rebuilt]]
 committed = "views/x4/dinant_dmp.lef"
@@ -116,34 +122,69 @@ built = "build/x4/views/handoff/dinant_dmp_pins.csv"
 [[fault]]
 patch = "tests/faults/aligner_data_counts.patch"
 fails = "bench:run/test=alldata"
+build = "make VARIANT=x4 sources"
 release = true
 
 [[fault]]
 patch = "tests/faults/gmp_byte_from_zero.patch"
 fails = "bench:run/test=gmp"
+build = "make VARIANT=x4 sources"
 release = true
 
 [[fault]]
 patch = "tests/faults/store_no_row_bypass.patch"
 fails = "bench:run/test=row"
+build = "make VARIANT=x4 sources"
 release = true
 
 [[fault]]
 patch = "tests/faults/read_data_reset.patch"
 fails = "bench:run/test=core_reset"
+build = "make VARIANT=x4 sources"
 release = true
 
 [[fault]]
 patch = "tests/faults/reset_stretch_short.patch"
 fails = "bench:run/test=core_reset"
+build = "make VARIANT=x4 sources"
 release = true
 
 [[fault]]
 patch = "tests/faults/counter_read_tear.patch"
 fails = "bench:run/test=counters"
+build = "make VARIANT=x4 sources"
 release = true
 
 [[fault]]
 patch = "tests/faults/read_gate_block_only.patch"
 fails = "bench:run/test=workload"
+build = "make VARIANT=x4 sources"
+release = true
+
+[[fault]]
+patch = "tests/faults/events_clear_wins_x4.patch"
+fails = "bench:run/test=disable"
+release = true
+
+[[fault]]
+patch = "tests/faults/events_clear_bit_x4.patch"
+fails = "bench:run/test=errors"
+release = true
+
+[[fault]]
+patch = "tests/faults/sync_header_reversed.patch"
+fails = "bench:run/test=workload"
+build = "make VARIANT=x4 sources"
+release = true
+
+[[fault]]
+patch = "tests/faults/checker_reset_short.patch"
+fails = "bench:run/test=disable"
+build = "make VARIANT=x4 sources"
+release = true
+
+[[fault]]
+patch = "tests/faults/reg_start_after_reset.patch"
+fails = "bench:run/test=reg_reset"
+build = "make VARIANT=x4 sources"
 release = true
