@@ -872,3 +872,62 @@ release was built, or is listed as open with its reason.
      - The run record gives sign-off's count of rerouted nets. It has no
        bound, because the router repairs neighbours' segments.
      - Sign-off ``frozen`` figures
+
+RTL repairs and scan enable timing
+==================================
+
+Four faults were found in the RTL of every release and in the shift-mode
+constraints after release 2.2. They were fixed in the RTL and constraints of
+both configurations, which were laid out again as releases 1.2 and 3.0. Each
+row names the bench test that fails on the RTL before the fix and the planted
+fault that shows the test catching it again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 34 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-74
+     - high
+     - Every data block left with ``tx_data[1:0]`` = ``2'b01`` and every
+       control block with ``2'b10``, the reverse of the Ethernet standard's
+       sync header sent bit 0 first, so a standard receiver read data as
+       control and control as data. The checker decoded the same reversed
+       values, so no count showed it.
+     - The transcoder, the checker and the model use ``2'b10`` for data and
+       ``2'b01`` for control, and the specification states the bit order.
+     - ``+test=workload`` (three blocks worked by hand), fault
+       ``sync_header_reversed``
+   * - DR-75
+     - medium
+     - A disable lost the class E blocks of the last ``tx_valid`` cycle from
+       TYPE_ERR and the frames whose terminate left in about the last four
+       cycles from FRAMES_OK and FRAMES_FCS_ERR, because the data-path reset
+       cleared the checker's event registers and FCS pipeline.
+     - The checker's reset follows the data path's by four cycles, while the
+       clock gate is still open, so every block and frame that left is
+       counted.
+     - ``+test=disable`` (case ``disable_counts``), fault
+       ``checker_reset_short``
+   * - DR-76
+     - medium
+     - After a one-period register reset that cut a read, the next access in
+       the first cycle after the reset was acknowledged with the cut read's
+       answer, because the acknowledge synchronizer has no reset and still
+       held the core's acknowledge.
+     - The register side starts no access in the two ``clk_reg`` cycles
+       after its reset.
+     - ``+test=reg_reset`` (reset swept in half periods across far reads),
+       fault ``reg_start_after_reset``
+   * - DR-77
+     - medium
+     - Shift mode held ``scan_en`` at 1 by case analysis, so no mode timed it
+       to the SE and TE pins, and the timing models had no arc for it, while
+       the integration notes gave it a 0 to 1 ns budget.
+     - Shift mode times ``scan_en`` with that budget, the flow buffers it at
+       its pin and mends its hold and slew, and the models carry its arcs.
+     - Sign-off ``slack``, ``electrical`` and ``crossings`` in shift mode

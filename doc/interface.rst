@@ -224,7 +224,7 @@ Address   Name        Access  Reset            Content
 0x0000    ID          RO      constant         design identifier and version:
                                                0x444D_5001, 0x444D_5002 in
                                                releases 2.1 and 2.2 and
-                                               0x444D_5003 from 2.3
+                                               0x444D_5003 in 2.3 and 3.0
 0x0001    CHANNELS    RO      NUM_CHANNELS     number of channels built
 0x0002    SCRATCH     RW      0x0000_0000      32 bits for your own use
 ========  ==========  ======  ===============  =================================
@@ -254,9 +254,11 @@ Offset    Name        Access  Reset            Content
 
 The counters ``n`` = 0 to 13 and what each counts are listed in the
 specification, so the counters occupy offsets 0x020 to 0x03B. EVENTS exists
-in releases 2.1 to 2.3 of the four-channel derivative only. In the three-channel block
+in releases 2.1 to 3.0 of the four-channel derivative only, and release 3.0
+has the register map and function of release 2.3. In the three-channel block
 and in release 2.0 offset 0x007 is unmapped, and ID reads 0x444D_5001 there,
-so that your software can tell the two apart.
+so that your software can tell the two apart. Where this document says "from
+release 2.3", release 3.0 is meant too.
 
 Fields
 ------

@@ -1752,3 +1752,22 @@ every layer above it, M8 and M9 with the power grid among them. The stage
 takes release 2.2's final database with its fill, adds, removes, moves and
 resizes no cell, and fails if the router leaves a violation or a changed net
 unrouted.
+
+Release 3.0 of the four-channel derivative
+==========================================
+
+Release 3.0 is a new layout of the four-channel derivative. Its RTL is the
+RTL of the three-channel block with the four slices built and the patches of
+releases 2.1, 2.2 and 2.3 applied to a copy, so it has the function and the
+register map of release 2.3, with EVENTS and its clear, and ID reads
+0x444D_5003. It carries the RTL repairs of the sync header, the counts at a
+disable and the register side's start after its reset, which the sections
+above specify, and shift mode times ``scan_en``.
+
+The outline, the bands, the macro rows, the pin order and positions, the
+clock trunk and the power grid are those of the Four-channel derivative
+section, built by the same flow scripts. The layout is placed, clocked and
+routed anew, so the scan chain lengths, the timing models and the parasitics
+are new. Release 3.0 holds no spare cells. The spare modules and the
+metal-only stages of releases 2.2 and 2.3 were made on the databases of
+releases 2.1 and 2.2 and are not carried into a new placement.

@@ -2,7 +2,7 @@
 # Model check on a SPEF with lost nets
 set -u
 cd "$(dirname "$0")/../../.."
-views="${MODEL_CHECK_VIEWS:-build/x4_spares/views}"
+views="${MODEL_CHECK_VIEWS:-build/x4/views}"
 work="${CASE_BUILD:-build/cases/model_check_lost_nets}"
 platform="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7"
 spef="$views/dinant_dmp_SS.spef"
