@@ -242,7 +242,8 @@ early-signoff: $(PLACED_DIR)/dinant_dmp.def
 
 # Floorplan, utilization and scan targets of the routed layout
 check-routed: $(FINAL_DIR)/dinant_dmp.def
-	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/dinant_dmp.def --config $(LAYOUT_SETTINGS) --final
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/dinant_dmp.def --config $(LAYOUT_SETTINGS) --final \
+		--name $(SIGNOFF_NAME) --pending tb/pending
 
 # Final timing and router violations against the pending list
 ROUTE_LOG ?= $(ORFS_DIR)/logs/asap7/dinant_dmp/base/5_2_route.log
