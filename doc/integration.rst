@@ -230,8 +230,8 @@ Scan
 ====
 
 The 32 chains run from ``scan_in[k]`` to ``scan_out[k]``. Chain 31 holds the
-87 ``clk_reg`` flip-flops, and chains 0 to 30 hold the 19,460 ``clk_core``
-flip-flops, 628 each and 620 in chain 30. Chain k covers the k-th slab of rows
+89 ``clk_reg`` flip-flops, and chains 0 to 30 hold the 19,472 ``clk_core``
+flip-flops, 629 in chains 0 to 3 and 628 in the others. Chain k covers the k-th slab of rows
 counted from the north, from its west end to its east end. No chain crosses a
 clock domain and the block holds no lockup latch, so if you join chains of
 different clocks at the top, add a lockup latch there. The scan flip-flops have
@@ -241,7 +241,13 @@ unchanged and chain 31 inverts it.
 In shift mode the tester drives both clocks at 200 MHz (5 ns) and ``scan_en``
 at 1, which also opens every clock gate in the block. ``scan_en`` and the scan
 inputs are timed with 0 to 1 ns of input delay and the scan outputs with 0 to
-1 ns of output delay against that clock. The macros are not on any chain.
+1 ns of output delay against that clock, at SS for setup and at SS and FF for
+hold. ``scan_en`` reaches every scan flip-flop and clock-gate test enable
+through a buffer at its pin and a tree of about 1.7 ns at SS, and the timing
+models give its setup and hold arcs against both clocks. At SS its setup to
+``clk_core`` is 1.66 to 1.91 ns and its hold up to 0.22 ns after the clock
+edge at the pin, so time it in your shift mode with the models, and hold it
+at 0 in functional mode. The macros are not on any chain.
 
 
 Power
@@ -271,9 +277,12 @@ Four-channel derivative
 =======================
 
 The four-channel derivative (``dinant_dmp_x4``) is a separate hard block of
-the same module, ``dinant_dmp``, with all four tributaries built. Its views
-are in ``views/x4/`` and ``build/x4/views/``, written by ``make x4-views``, and
-everything above holds for it except the figures below.
+the same module, ``dinant_dmp``, with all four tributaries built. Release 3.0
+is its current layout. It has the register map of release 2.3: the EVENTS
+register at channel offset 0x007, which CTRL.CLEAR also clears, and ID
+0x444D_5003 (see the interface document). Its views are in ``views/x4/`` and
+``build/x4/views/``, written by ``make x4-views``, and everything above holds
+for it except the figures below.
 
 =====================================  ======================================
 Item                                   Four channels
@@ -289,113 +298,42 @@ Pins                                   the same order, pitch and layers. Each
                                        ``views/x4/`` gives every position.
                                        No pin group is left for an absent
                                        tributary
-``clk_core`` insertion in the model    275.0 to 315.5 ps at SS, 216.1 to
-(zero slew, rising edge)               245.2 ps at TT, 183.5 to 209.9 ps at
-                                       FF. Take 295.2 ps at SS and 196.7 ps
-                                       at FF as the register arrival
-``clk_reg`` insertion in the model     34.0 to 37.4 ps at SS, 23.1 to
-                                       25.2 ps at FF
-Power at SS on the workload            214.0 mW on the workload, of which the
-                                       32 macros take 144.2 mW (an estimate)
-Own static IR drop                     1.37% on VDD and 1.23% on VSS at
-                                       214.0 mW
+Scan                                   89 ``clk_reg`` flip-flops in chain 31
+                                       and 25,940 ``clk_core`` flip-flops in
+                                       chains 0 to 30, 837 in chains 0 to 29
+                                       and 830 in chain 30 (4.19 us at
+                                       200 MHz)
+``clk_core`` insertion in the model    274.8 to 316.1 ps at SS, 175.9 to
+(zero slew, rising edge)               212.8 ps at FF. Take 295.4 ps at SS
+                                       and 194.3 ps at FF as the register
+                                       arrival
+``clk_reg`` insertion in the model     35.7 to 39.2 ps at SS, 24.4 to
+                                       26.6 ps at FF
+Power at SS on the workload            203.2 mW on the workload, of which the
+                                       32 macros take 138.2 mW (an estimate)
+Own static IR drop                     1.13% on VDD and 1.24% on VSS at
+                                       203.2 mW
 =====================================  ======================================
 
 The block's share of the chip's IR-drop budget should be taken as 1.5%
 of VDD on each rail, which leaves room for the steady traffic's higher power.
-The figures come from the four-channel sign-off run with the matched trunk
-(x4-signoff-2).
+The figures come from the sign-off run of release 3.0 (x4-repairs).
 
-
-Release 2.1
------------
-
-Release 2.1 of the four-channel derivative adds the EVENTS register to every
-channel and reads ID as 0x444D_5002 (see the interface document). It is an ECO
-on release 2.0's routed layout, so for the top only the following changes.
-Its views are in ``views/x4_eco1/`` and ``build/x4_eco1/views/``, written by
-``make x4-eco1-views``.
-
-=====================================  ======================================
-Item                                   Release 2.1 against release 2.0
-=====================================  ======================================
-Abstract (LEF) and pin table           identical: the die, the pins and their
-                                       order, layers and positions, and the
-                                       blockages are unchanged
-Ports and register map                 the same ports. EVENTS at channel
-                                       offset 0x007 and ID 0x444D_5002
-``clk_core`` insertion in the model    275.7 to 317.4 ps at SS, 183.7 to
-(zero slew, rising edge)               210.6 ps at FF
-``clk_reg`` insertion in the model     34.0 to 37.4 ps at SS, 23.1 to
-                                       25.2 ps at FF
-Timing models and SDC                  rebuilt from the changed layout. The
-                                       port budgets' reference register moved
-                                       with the new mean clock arrival
-Scan                                   the same 32 chains and ports. Eleven
-                                       core chains are longer, up to 843
-                                       flip-flops (4.22 us at 200 MHz), and
-                                       eight of them change parity. The
-                                       specification's Sticky events section
-                                       lists them
-=====================================  ======================================
-
-Replace release 2.0's views by these as a whole, and take the chain lengths
-into the tester's shift program. The figures come from the ECO's sign-off
-run (x4-eco1).
-
-
-Release 2.2
------------
-
-Release 2.2 is release 2.1 with 650 spare cells in 50 modules, for fixes made
-after tape-out with metal and via masks alone. The function, the ports, the
-register map, the scan chains and the clock tree are those of release 2.1.
-Its views are in ``views/x4_spares/`` and ``build/x4_spares/views/``, written
-by ``make x4-spares-views``.
-
-=====================================  ======================================
-Item                                   Release 2.2 against release 2.1
-=====================================  ======================================
-Abstract (LEF) and pin table           identical
-Ports, register map and scan chains    identical
-Timing models and SDC                  rebuilt from the layout. The tie nets'
-                                       routing moved some neighbours' wires,
-                                       which changes arcs by fractions of a
-                                       picosecond
-Spare table                            ``dinant_dmp_spares.csv``: each spare
-                                       cell's name, kind, cell, module, origin
-                                       and orientation, and its module's
-                                       centre
-Power                                  212.8 mW on the workload, against
-                                       212.7 mW. The spares add 6.8 uW of
-                                       leakage at SS and switch nothing
-=====================================  ======================================
-
-Replace release 2.1's views by these as a whole. The figures come from the
-sign-off run of release 2.2 (x4-spares).
-
-To use a spare in a metal-only fix, take the module nearest the cells that
-the fix connects, by the spare table. Cut each input that the fix needs off
-the module's tie net (``spare_<module>_low`` or ``spare_<module>_high``) and
-wire it to the fix's nets, and wire the output to its loads. Keep every other
-input on its tie. A spare flip-flop also needs a clock: take a leaf net of the
-clock that the fix runs on, gated or free as the function asks, and the scan
-enable of a neighbour, and either leave it off the chains with its scan input
-tied or stitch it into a neighbour's chain and give the tester the new
-length. Every cell, the fill and the base layers stay where they are, so the
-fix routes only the changed nets, by the same incremental flow as the spare
-stage, and is then timed again in both modes. A spare that drives a path
-with little slack (the read-data bits of the register node have about +17 ps
-at SS) should come from the nearest module, because a spare 30 um or more
-away adds tens of picoseconds of wire.
+A top that integrates release 2.0, 2.1 or 2.2 takes release 3.0 by replacing
+the views as a whole and the tester's chain lengths. The die, the pins and
+their order, layers and positions are unchanged. Release 3.0 differs at the
+ports in the sync header of every block on ``tx_data``, which now follows the
+Ethernet standard's bit order, and it holds no spare cells, so a fix after
+tape-out needs a new layout or spares added to a new release.
 
 
 Fixed and provisional items
 ===========================
 
-The RTL is frozen with ``NUM_CHANNELS`` = 3. Release 1.1 changed it once after
-the freeze, to gate the macro clocks, and kept every port, register and cycle
-of the interface. The outline (158.922 x 254.340
+The RTL is frozen with ``NUM_CHANNELS`` = 3. Release 1.1 changed it after
+the freeze, to gate the macro clocks, and release 1.2 to repair the sync
+header order, the counts at a disable and the register side's start after its
+reset. Both kept every port and register. The outline (158.922 x 254.340
 um), the south strip, the bands and the pin order and positions are fixed in
 the flow settings and scripts, and the committed pin table gives the
 positions. The insertion delay, the power and the IR drop are measured on the

@@ -18,19 +18,19 @@ dinant_dmp,wire_length_um,685481
 dinant_dmp_x4,bench_gblocks_per_s,2.7556
 dinant_dmp_x4,bench_steady_end_ns,3511.7
 dinant_dmp_x4,bench_steady_start_ns,959
-dinant_dmp_x4,cell_area_um2,19969.7
+dinant_dmp_x4,cell_area_um2,19942.2
 dinant_dmp_x4,core_area_um2,50519
 dinant_dmp_x4,die_area_um2,52535.7
-dinant_dmp_x4,excepted_endpoints,372
-dinant_dmp_x4,exceptions,10
-dinant_dmp_x4,hold_slack_ns,0.009987
+dinant_dmp_x4,excepted_endpoints,550
+dinant_dmp_x4,exceptions,9
+dinant_dmp_x4,hold_slack_ns,0.010538
 dinant_dmp_x4,max_delays_ns,5.878
 dinant_dmp_x4,period_ns,0.678
-dinant_dmp_x4,power_mw,214.043
-dinant_dmp_x4,setup_slack_ns,0.031018
-dinant_dmp_x4,synth_cells,108982
-dinant_dmp_x4,timed_endpoints,114462
-dinant_dmp_x4,wire_length_um,960254
+dinant_dmp_x4,power_mw,203.15
+dinant_dmp_x4,setup_slack_ns,0.027228
+dinant_dmp_x4,synth_cells,108754
+dinant_dmp_x4,timed_endpoints,140763
+dinant_dmp_x4,wire_length_um,929428
 dinant_dmp_x4_eco1,bench_gblocks_per_s,2.7556
 dinant_dmp_x4_eco1,bench_steady_end_ns,3511.7
 dinant_dmp_x4_eco1,bench_steady_start_ns,959
