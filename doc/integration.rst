@@ -46,7 +46,8 @@ and the SPEF files stay build outputs.
      - Parasitics of the routed wires, for flat timing at the top.
    * - ``dinant_dmp_SS.lib``, ``dinant_dmp_TT.lib``, ``dinant_dmp_FF.lib``
      - Timing models of the functional mode at SS (0.63 V), TT (0.70 V) and
-       FF (0.77 V).
+       FF (0.77 V), with ``scan_en``'s arcs to the scan flip-flops and clock
+       gates as well.
    * - ``dinant_dmp.sdc``
      - The functional constraints as the models were written.
    * - ``dinant_dmp_pins.csv``
@@ -70,7 +71,9 @@ The SDC is written in the block's own scope. Its port budgets count from the
 mean clock arrival at the block's registers, so read it with the block's
 netlist and SPEF, not with the abstract alone. The model's area attribute is
 the cell area, not the outline, so take the size from the LEF. The scan shift
-mode has no model. Figures that rest on the macros' typical-only view are
+mode has no model of its own. The functional models leave ``scan_en`` free while
+they are written, so its setup and hold arcs are in them for your shift-mode
+timing, and the SDC holds it at 0. Figures that rest on the macros' typical-only view are
 estimates.
 
 ``make views`` ends by reading each model beside the abstract. The signal pins
@@ -142,14 +145,13 @@ clock tree path, here at a clock slew of zero and without the 5% derates:
 ==========  ========================  ========================
 Corner      ``clk_core`` (ps)         ``clk_reg`` (ps)
 ==========  ========================  ========================
-SS          269.2 to 321.9            47.7 to 51.6
-TT          200.7 to 239.9            36.4 to 39.6
-FF          160.3 to 197.6            30.4 to 33.1
+SS          264.2 to 305.5            42.4 to 46.2
+FF          158.8 to 192.1            26.6 to 28.9
 ==========  ========================  ========================
 
 Balance your tree so that the block's ``clk_core`` pin is reached that much
 earlier than the flip-flops of the framer and analyzer that talk to it, taking
-the mean of the minimum and maximum (295.6 ps at SS, 179.0 ps at FF) as the
+the mean of the minimum and maximum (284.8 ps at SS, 175.4 ps at FF) as the
 block's register arrival. With propagated clocks at the top the timer adds the
 model's clock tree path to every arc, so the ports' setup and hold are then
 judged correctly at each corner. The latency grows with the slew at the pin,
@@ -171,8 +173,8 @@ block 338 ps from its last registers to the pins (200 ps of logic and wire).
 On the register port the master's inputs may arrive up to 2.2 ns after a
 ``clk_reg`` edge, and ``reg_ack`` and ``reg_rdata`` are valid 2.2 ns before the
 next one. In
-the block, the framer inputs keep 172 ps of setup slack and the analyzer outputs
-74 ps at SS, as the timing model gives them under these budgets (see the
+the block, the framer inputs keep 129 ps of setup slack and the analyzer outputs
+91 ps at SS, as the timing model gives them under these budgets (see the
 timing model check below).
 
 ``make model-check`` times the block twice under these budgets, at SS and FF:
@@ -185,7 +187,7 @@ the model's output tables at the 10 fF load (up to 1.2 ps at SS) and 0.5% of
 the path for the difference between the timer that wrote the model and the one
 that reads it. The last term is measured on these views, where paths read
 through no interpolated table differ by up to 0.33%. Every group agrees, the
-largest difference being 0.75 ps against a tolerance of 3.99 ps (analyzer
+largest difference being 0.47 ps against a tolerance of 4.26 ps (analyzer
 outputs, setup at SS).
 
 
@@ -258,19 +260,19 @@ the power pins are its M9 stripes, which you feed from above. The block's signal
 use M1 to M7 and its mesh covers M8 and M9, so the top routes no signal across
 the block.
 
-The block draws 163.6 mW at SS on the sustained workload, of which the 24
+The block draws 162.2 mW at SS on the sustained workload, of which the 24
 macros take 112.1 mW (an estimate from their view's clock-pin energy and 3 mW
 each), about 260 mA at 0.63 V. The macros' clock pins are gated, so the
 block's power follows the traffic: the workload run carries traffic in about
-half of its cycles, and over its steady traffic alone the block draws
-211.4 mW. Its own static IR drop from its power pins is 0.97% on VDD and 1.14%
-on VSS at the workload's power of 163.6 mW, against 3% each, and scales with
+half of its cycles, and over its steady traffic alone release 1.1 drew
+211.4 mW. Its own static IR drop from its power pins is 0.97% on VDD and 0.97%
+on VSS at the workload's power of 162.2 mW, against 3% each, and scales with
 the power. That drop counts against the
 chip's budget, because the drops of the levels add. The chip's grid must
 therefore deliver the supply at the block's pins within the chip's budget less
 the block's share, which you should take as 1.5% of VDD on each rail for this
 layout, which leaves room for the traffic's higher power. The figures come from
-the whole sign-off run of the gated-macro-clocks run.
+the whole sign-off run of release 1.2 (repairs, three channels).
 
 
 Four-channel derivative

@@ -34,8 +34,9 @@ out are not built, their inputs are not read and their outputs are driven 0.
 With three channels the tester checks three tributaries at a time.
 
 A four-channel derivative, ``dinant_dmp_x4``, builds the same RTL with the
-define ``DINANT_DMP_CHANNELS`` set to 4, so that an analyzer instance checks
-all four tributaries of its port at once. It has its own outline, floorplan,
+define ``DINANT_DMP_CHANNELS`` set to 4, and with the patches of its releases
+2.1 to 2.3 applied to a copy, so that an analyzer instance checks all four
+tributaries of its port at once. It has its own outline, floorplan,
 clock trunk and sign-off configuration, described in the Four-channel
 derivative section. Without the define the RTL builds three slices, as
 before.

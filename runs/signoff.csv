@@ -2,19 +2,19 @@ name,figure,value
 dinant_dmp,bench_gblocks_per_s,2.7556
 dinant_dmp,bench_steady_end_ns,3511.7
 dinant_dmp,bench_steady_start_ns,959
-dinant_dmp,cell_area_um2,15186.7
+dinant_dmp,cell_area_um2,14979.2
 dinant_dmp,core_area_um2,38653.6
 dinant_dmp,die_area_um2,40420.2
-dinant_dmp,excepted_endpoints,372
-dinant_dmp,exceptions,10
-dinant_dmp,hold_slack_ns,0.007907
+dinant_dmp,excepted_endpoints,550
+dinant_dmp,exceptions,9
+dinant_dmp,hold_slack_ns,0.006177
 dinant_dmp,max_delays_ns,5.878
 dinant_dmp,period_ns,0.678
-dinant_dmp,power_mw,163.626
-dinant_dmp,setup_slack_ns,0.018894
-dinant_dmp,synth_cells,82463
-dinant_dmp,timed_endpoints,86114
-dinant_dmp,wire_length_um,685481
+dinant_dmp,power_mw,162.225
+dinant_dmp,setup_slack_ns,0.020172
+dinant_dmp,synth_cells,82797
+dinant_dmp,timed_endpoints,105785
+dinant_dmp,wire_length_um,681401
 dinant_dmp_x4,bench_gblocks_per_s,2.7556
 dinant_dmp_x4,bench_steady_end_ns,3511.7
 dinant_dmp_x4,bench_steady_start_ns,959
