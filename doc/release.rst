@@ -2,6 +2,89 @@
 Dinant-DMP releases
 ===================
 
+Release 3.0
+===========
+
+Release 3.0 of Dinant-DMP is commit 284a829, a new layout of the
+four-channel derivative. Its RTL is the block's repaired RTL with the patches
+of releases 2.1, 2.2 and 2.3 applied to a copy, so it has release 2.3's
+EVENTS register and clear and reads ID 0x444D_5003. It is placed, clocked and
+routed anew on release 2.0's outline, bands, pins, trunk and grid. The
+repairs are those of release 1.2: the sync header in the standard's bit
+order, every block and frame counted at a disable, no register access started
+in the two cycles after a register reset, and ``scan_en`` timed in shift mode
+(review cases DR-74 to DR-77).
+
+Contents
+--------
+
+========================  ====================================================
+Item                      Where
+========================  ====================================================
+Patched sources           ``eco/eco1``, ``eco/spares`` and ``eco/eco2``
+                          patches, applied by ``make x4-sources`` into
+                          ``build/x4/source``
+Sign-off configuration    ``signoff/dinant_dmp_x4.toml`` with the locked
+                          four-channel limits and ten planted faults
+Abstract, timing models,  ``views/x4/``
+SDC, pin table
+GDS, netlist and SPEF     built by ``make x4-views`` into ``build/x4/views``
+========================  ====================================================
+
+Sign-off
+--------
+
+A clean checkout of commit f5f2748 with an empty build folder passed ``make
+x4-signoff`` in 4,166 s: the sign-off command gave ``SIGNOFF PASS`` with 29
+checks passed, and every own check passed after it (scan shift through all 32
+chains, the reset check, the clock window and insertion, the cell shares, the
+SRAM clock report, the timing model check and the routed floorplan check).
+The routed DEF and netlist are those of the working build byte for byte.
+Setup is +27.2 ps at SS, hold +10.5 ps at FF, and the workload draws
+203.2 mW. The mutants check catches 29 of 30 and 18 of 20, the survivors being
+release 2.2's No. 8, 90 and 92. The release run of the sign-off command on commit 284a829, in the same checkout and build, gave ``SIGNOFF PASS`` with 31 checks passed, nothing open, each of the twelve planted faults caught and 18 of 18 figures within 2% of ``runs/signoff.csv``, in 2,850 s. The run record is
+``runs/rtl-repairs.rst``.
+
+Known limitations
+-----------------
+
+* Release 3.0 holds no spare cells. Release 2.2's spare modules were placed
+  on release 2.1's database and are not carried into a new placement.
+* Release 2.3 was not signed off, and its metal-only stage stays at commit
+  20627b9.
+* The steady-traffic power was not measured again.
+
+
+Release 1.2
+===========
+
+Release 1.2 of Dinant-DMP is commit f1bb04b, the three-channel block
+with the repairs of review cases DR-74 to DR-77, laid out anew on the frozen
+outline: the sync header in the standard's bit order, every block and frame
+counted at a disable, no register access started in the two cycles after a
+register reset, and ``scan_en`` timed in shift mode with the timing models'
+arcs. Ports and registers are those of release 1.1.
+
+Sign-off
+--------
+
+A clean checkout of commit 0c87e10 with an empty build folder passed ``make
+signoff`` in 2,675 s: the sign-off command gave ``SIGNOFF PASS`` with 29
+checks passed, and every own check passed after it, the routed floorplan
+check with its utilization row pending. The routed DEF is that of the working
+build byte for byte. Setup is +20.2 ps at SS, hold +6.2 ps at FF, and the
+workload draws 162.2 mW. The mutants check catches 30 of 30 and 19 of 20, the
+survivor being No. 91. The release run of the sign-off command on commit f1bb04b, in the same checkout and build, gave ``SIGNOFF PASS`` with 31 checks passed, nothing open, each of the ten planted faults caught and 18 of 18 figures within 2% of ``runs/signoff.csv``, in 1,807 s. The run record is
+``runs/rtl-repairs.rst``.
+
+Known limitations
+-----------------
+
+* The routed layout takes 56.95% of the frozen outline, 0.05 points under the
+  own floorplan check's band around 58%, which stands in the pending list.
+* The limitations of release 1.1 hold otherwise.
+
+
 Release 2.2
 ===========
 

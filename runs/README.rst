@@ -42,6 +42,12 @@ x4-eco1                     sign-off     +25.2     0         +9.9      n/a      
 release-2.1                 release      +25.2     0         +9.9      n/a       0      28,990
 x4-spares                   sign-off     +25.2     0         +9.9      n/a       0      29,063
 release-2.2                 release      +25.2     0         +9.9      n/a       0      29,063
+x4-eco2 (attempt 4)         ECO          +1.8      0         +10.0     n/a       0      n/a
+repairs (first layout)      sign-off     n/a       n/a       n/a       61        0      21,993
+repairs (three channels)    sign-off     +20.2     0         +6.2      42        0      21,721
+repairs (four channels)     sign-off     +27.2     0         +10.5     136       0      28,931
+release-3.0                 release      +27.2     0         +10.5     136       0      28,931
+release-1.2                 release      +20.2     0         +6.2      42        0      21,721
 ==========================  ===========  ========  ========  ========  ========  =====  ==========
 
 The first four-channel rows are in the record ``x4-signoff.rst``. Its trial
@@ -56,7 +62,11 @@ timed by the layout tool's own extraction and the second by the sign-off
 command's slack check. An ECO has no global route of its own, so they give no
 overflow. The ``x4-spares`` row is release 2.2's spare stage in
 ``x4-spares.rst``, and ``x4-spares-mutants.rst`` gives its bench's answer to
-the surviving mutants.
+the surviving mutants. The ``x4-eco2`` row is release 2.3's best attempt, timed
+by the flow's own report, in ``x4-eco2.rst``. The ``repairs`` rows are in
+``rtl-repairs.rst``: the first layout's partial sign-off failed on the
+electrical and crossings checks and was not timed, and the other two were
+timed by the sign-off command's slack check.
 
 The picture ``placed.png`` is made from the placed layout by ``make picture``,
 and ``routed.png`` the same way from the final layout's picture.

@@ -88,3 +88,56 @@ of 57 to 59%. The cause of the smaller hold repair was not traced. The
 outline stays as frozen, no cell was added to reach a size, and the miss is
 listed in the pending list under ``dinant_dmp.routed_utilization``, which the
 floorplan check now reads for its routed utilization item.
+
+Clean builds and sign-off
+-------------------------
+
+Each configuration was then built from a clean checkout into an empty build
+folder by its release command with ``SIGNOFF_RECORD=--record``, one after the
+other, the four-channel one first at commit f5f2748 and the three-channel one
+at commit 0c87e10. Each gave the working build's routed DEF byte for byte.
+
+.. code-block:: text
+
+   make x4-signoff  4,166 s  SIGNOFF PASS dinant_dmp_x4: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   make signoff     2,675 s  SIGNOFF PASS dinant_dmp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every own check passed after the sign-off command in both, the three-channel
+routed floorplan check with its utilization row pending:
+
+.. code-block:: text
+
+   PEND utilization 56.95% within 57.0..59.0%: 1 problem(s), listed as dinant_dmp.routed_utilization
+
+==========================  ======================  ======================
+Figure                      Release 1.2             Release 3.0
+==========================  ======================  ======================
+Setup at SS                 +20.2 ps                +27.2 ps
+Hold at FF                  +6.2 ps                 +10.5 ps
+Shift-mode setup at SS      +612.8 ps               +601.9 ps
+Clock window, SS / FF       39.5 / 38.4 ps          29.4 / 31.5 ps
+Port skew                   24.0 ps                 15.9 ps
+Power on the workload       162.2 mW                203.2 mW
+IR drop, VDD / VSS          0.97 / 0.97%            1.13 / 1.24%
+Mutants caught              30 of 30, 19 of 20      29 of 30, 18 of 20
+==========================  ======================  ======================
+
+Release runs
+------------
+
+The release run of the sign-off command was made in each clean checkout,
+after the commit that records its figures, on the same build. The pending row of
+release 1.2's routed utilization is the project's own and does not enter the
+command's verdict.
+
+.. code-block:: text
+
+   dinant_dmp_x4 at 284a829, 2,850 s:
+   PASS  faults       12 of 12 items passed, 289 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dinant_dmp_x4: 31 passed; not applicable: frozen, antenna, levels
+
+   dinant_dmp at f1bb04b, 1,807 s:
+   PASS  faults       10 of 10 items passed, 144 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dinant_dmp: 31 passed; not applicable: frozen, antenna, levels
