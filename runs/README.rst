@@ -72,11 +72,13 @@ The picture ``placed.png`` is made from the placed layout by ``make picture``,
 and ``routed.png`` the same way from the final layout's picture.
 ``x4_placed.png``, ``x4_routed.png`` and ``x4_clock_report.txt`` are the
 same for the four-channel layout (``make x4-picture``, ``make x4-layout-checks``).
-``x4_eco1_routed.png``, ``x4_eco1_cells.png`` (the new cells marked) and
-``x4_eco1_clock_report.txt`` are those of release 2.1 (``make x4-eco1-picture``,
-``make x4-eco1-layout-checks``). ``x4_spares_routed.png``,
+The pictures and clock reports of the three-channel and four-channel layouts
+are those of releases 1.2 and 3.0. ``x4_eco1_routed.png``,
+``x4_eco1_cells.png`` (the new cells marked) and ``x4_eco1_clock_report.txt``
+are those of release 2.1 (``make x4-eco1-picture``, ``make
+x4-eco1-layout-checks`` at ed18dab). ``x4_spares_routed.png``,
 ``x4_spares_cells.png`` (the spares marked) and ``x4_spares_clock_report.txt``
 are those of release 2.2 (``make x4-spares-picture``, ``make
-x4-spares-layout-checks``).
+x4-spares-layout-checks`` at fd2927a).
 ``clock_report.txt`` is written by ``make clock-report``, and ``signoff.csv``
 by the sign-off command's ``--record``.
