@@ -240,16 +240,17 @@ different clocks at the top, add a lockup latch there. The scan flip-flops have
 only an inverting output, so a chain of even length passes its input through
 unchanged and chain 31 inverts it.
 
-In shift mode the tester drives both clocks at 200 MHz (5 ns) and ``scan_en``
-at 1, which also opens every clock gate in the block. ``scan_en`` and the scan
-inputs are timed with 0 to 1 ns of input delay and the scan outputs with 0 to
-1 ns of output delay against that clock, at SS for setup and at SS and FF for
+In shift mode the tester drives both clocks at 200 MHz (5 ns) and ``scan_en`` at
+1, which also opens every clock gate in the block. ``scan_en`` and the scan
+inputs are timed with 0 to 1 ns of input delay and the scan outputs with 0 to 1
+ns of output delay against that clock, at SS for setup and at SS and FF for
 hold. ``scan_en`` reaches every scan flip-flop and clock-gate test enable
-through a buffer at its pin and a tree of about 1.7 ns at SS, and the timing
-models give its setup and hold arcs against both clocks. At SS its setup to
-``clk_core`` is 1.66 to 1.91 ns and its hold up to 0.22 ns after the clock
-edge at the pin, so time it in your shift mode with the models, and hold it
-at 0 in functional mode. The macros are not on any chain.
+through a buffer at its pin and a tree of about 2.0 ns at SS, and the timing
+models give its setup and hold arcs against both clocks. Over the slews of
+release 1.2's SS model its setup to ``clk_core`` is 1.656 to 1.911 ns and its
+hold up to 0.223 ns after the clock edge at the pin (1.692 to 1.911 ns and 0.183
+ns with a clock of zero slew), so time it in your shift mode with the models,
+and hold it at 0 in functional mode. The macros are not on any chain.
 
 
 Power
@@ -311,6 +312,12 @@ Scan                                   89 ``clk_reg`` flip-flops in chain 31
                                        arrival
 ``clk_reg`` insertion in the model     35.7 to 39.2 ps at SS, 24.4 to
                                        26.6 ps at FF
+``scan_en`` at SS                      a tree of about 1.7 ns. Over the
+                                       model's slews, setup to ``clk_core``
+                                       1.358 to 1.511 ns and hold up to
+                                       0.205 ns after the clock edge at the
+                                       pin (1.381 to 1.511 ns and 0.179 ns
+                                       with a clock of zero slew)
 Power at SS on the workload            203.2 mW on the workload, of which the
                                        32 macros take 138.2 mW (an estimate)
 Own static IR drop                     1.13% on VDD and 1.24% on VSS at

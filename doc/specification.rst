@@ -397,9 +397,10 @@ read as legal flag fields at false offsets. The flag and rebuilt-block checks
 reject almost every block at a false offset, and the data limit of a little more
 than one longest frame (150 blocks for 9,600 bytes) ends a hunt that sees only
 data. On Ethernet traffic a block at a false offset still passes every check
-once in a while, so a small LOCK_GOOD, such as 1 or 2, can lock at a false
-offset, and the aligner then emits wrong blocks until the illegal flag fields
-lose lock. The reset value of 64 makes such a lock negligible.
+once in a while, so a LOCK_GOOD well below the reset value, 4 among them, can
+lock at a false offset, and the aligner then emits wrong blocks until the
+illegal flag fields lose lock. The reset value of 64 makes such a lock
+negligible.
 
 In lock
 -------
@@ -600,9 +601,9 @@ while its registers and counters answer and keep their values. Enabling it again
 restarts the data path as after a core reset. The transition raises no event.
 
 Every block that left on ``tx_data`` before ``tx_valid`` stopped is counted, and
-so is every frame whose terminate block left. The checker leaves reset four
-cycles after the rest of the data path, with its clock still running, so the
-classes and FCS verdicts of the last blocks reach the counters, and their
+so is every frame whose terminate block left. The checker enters and leaves
+reset four cycles after the rest of the data path, with its clock still running,
+so the classes and FCS verdicts of the last blocks reach the counters, and their
 ``tx_event`` pulses can follow up to five cycles after the last ``tx_valid``
 cycle. Only a frame whose terminate block had not left is abandoned.
 
